@@ -1,0 +1,80 @@
+=============
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by reviewers who had only the requirements and the plan
+and who reported only faults they could show with a concrete case. The first review gave DR1 to DR12, the second SR1
+to SR5. The fixes are in the RSB specification and the RSB interface. Rows marked "planned, not yet run" belong to
+stages after placement.
+
+====  ========  ========================================  ======================================  ==============================
+id    severity  failing case                              fix                                     covered by
+====  ========  ========================================  ======================================  ==============================
+DR1   high      A modulo on the phase dropped the         With s = 128 phase + drift j, the       model/test_model.py,
+                whole-sample part. At phase 0 and drift   phase set is s[14:11] and the whole     test=phase
+                -1, 127 of 128 positions took phase set   shift is s >>> 15, as bit slices in
+                15 for a true delay of -1/32768.          model and RTL.
+DR2   high      A redetect right after det_last           The sequencer reads on into the head    test=commands, test=workload
+                restarted the read pipeline, 8 or more    of the record, one redetect is queued,  (first_sample_cycles,
+                cycles to the first sample and 3 lost     cmd_ready is low after a hold until     iteration_cycles)
+                cycles an iteration.                      the head is loaded.
+DR3   high      With pair 0 held and no gap, pair 1       Filling flag, align count and held      test=commands,
+                fills sector k + 1 while k still aligns   flag per pair. A hold of a filling      model/test_model.py
+                in it. One state per pair let a hold      pair is refused.
+                through on a pair being rewritten.
+DR4   medium    Timing words written four to a row came   Ingest rewrites the whole row on every  test=workload (align_cycles)
+                late. Row 71 at beat 9,184 left 86        timing word.
+                words, about 71 cycles after the last
+                beat.
+DR5   medium    The offset edges contradicted each        x = 0 where no B sample reaches.        test=offsets (d = -64, 0, +5,
+                other, and at d = -64 ten words are       Realign follows ingest's count of       +63 over stale data),
+                never written, so realign waiting for     final words and the sector end. Ingest  model/test_model.py
+                them never finished.                      flushes at the last beat.
+DR6   high      A zone change in mid-sector left stale B  Staged offset and coefficients with a   test=zone
+                positions with good parity and filtered   commit. The offset travels with its
+                about 1,000 cycles with mixed phase       sector, the coefficients load by
+                sets.                                     generation.
+DR7   high      scan_en falling while the shift clocks    scan_en changes only with all three     shift simulation on the final
+                ran switched group 2's root from a low    shift clocks stopped low. The AND-OR    netlist, with one run that
+                clock to a high one, an extra edge on a   mux gives no edge then.                 breaks the protocol (planned,
+                third of the flops.                                                               not yet run)
+DR8   medium    BIST started during an iteration with     The start is refused while a pair is    test=bist
+                det_ready low dropped det_valid before    held, a response is owed, an iteration
+                the beat was taken and left a response    runs or BIST runs.
+                owed.
+DR9   high      250 ps of insertion delay was out of      Flipped macros (R180, MX), a trunk      scripts/check_floorplan.py
+                reach with the farthest macro clock pin   along the band, 300 ps budget, macro    (orientation),
+                477 um from the clock pin, and an early   clocks balanced, hold delay cells in    scripts/clock_report.tcl
+                macro clock left the SRAM hold at about   the channels.                           (planned, not yet run)
+                0.
+DR10  high      A 0.95 ns target at placement already     Placement targets with ideal clocks     make place, placed timing in
+                cost 1.0275 ns with derates and           and derates applied, now those of SR5.  runs/
+                uncertainty, about -100 ps after the
+                tree.
+DR11  medium    The unit estimates summed to 42,000       The first synthesis counts cells by     make synth-count, record in
+                cells at 8 taps, and 10 taps reached      unit and sets TAPS. Otherwise the       runs/
+                only about 46,000.                        planned size is corrected, never
+                                                          padded or cut.
+DR12  medium    One macro power figure per type takes     Sign-off gets the highest per-instance  test=workload (access rates),
+                the mean and misses the B slot being      rate. Our IR maps use each macro's      IR maps (planned, not yet run)
+                filled, at 2/3 access a cycle beside the  measured rate.
+                filter.
+SR1   high      At d = +63 word 21 has its raw data at    Fixed. Realign also waits for the       model/test_model.py,
+                beat 18 but needs timing word 1 from      timing words of every position of a     test=offsets (d = +63, varying
+                beat 32. About 40 positions a block took  word.                                   timing words)
+                a stale phase.
+SR2   high      Staging writes after a commit could be    Fixed. The offset is latched at         test=zone
+                copied half old and half new at the next  commit, the set loads as soon as no
+                sector. A rewritten offset had the same   old sector needs it, and staging
+                fault.                                    writes get retry until then.
+SR3   medium    BIST erased a landed pair that could      Fixed. BIST sets both pairs idle and    test=bist, model/test_model.py
+                still be held. Redetect then delivered    cmd_ready stays low until it ends.
+                zeros with good parity.
+SR4   high      Bank-port registers along the whole pin   Handled in the floorplan. The           scripts/clock_report.tcl after
+                edge (167 um) put the far sinks 510 to    registers stand at the south end of     clock tree synthesis (planned,
+                550 um from the clock pin, 370 to 395     the channels, near the macro clock      not yet run)
+                ps.                                       pins.
+SR5   high      Accepting -50 ps at placement, with 50    Handled by placement targets, +75 ps    make place, placed timing by
+                to 75 ps still to come from the tree,     on paths between group muxes and +30    group in runs/
+                ends at -100 to -125 ps between groups.   ps elsewhere.
+====  ========  ========================================  ======================================  ==============================

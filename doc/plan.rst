@@ -1,0 +1,416 @@
+=================
+RSB specification
+=================
+
+The read-retry sample buffer (RSB) keeps both readers' samples of the latest sectors of a TDMR read channel. When
+a sector fails to decode, the detector holds it and reads it again once per iteration, while later sectors keep
+landing. Reader B is realigned to reader A in place, by a fractional-delay filter, before a sector is announced.
+The block is hardened as one flat level, ``rsb``, in ASAP7 at 1.0 GHz, with about 48,000 standard cells, twelve
+fakeram7_2048x39 macros and two fakeram_256x64 macros.
+
+Ports, registers and the cycle rules seen at them are in the RSB interface specification. Figures in this
+document are estimates until a run that measures them is recorded in runs/.
+
+Operation
+=========
+
+- A sector is 9,216 ingest beats of four 6-bit samples per reader. Every 32nd beat also carries the 16-bit timing
+  word (residual phase and drift) of the 128 samples that start with it.
+- The buffer has two pairs, and each pair holds one sector of both readers. Sectors alternate between the pairs.
+  While one pair is held, every sector goes to the other one, so ingest never waits.
+- Realign trails ingest on reader B and writes the filtered samples back in place. A sector lands (land_valid)
+  within 64 cycles of its last beat.
+- The detector holds a landed pair, starts each iteration with redetect and frees the pair with release. An
+  iteration is 9,216 beats of four aligned {A, B} positions, one a cycle while det_ready is high, so it keeps
+  pace with ingest.
+
+Clocks and modes
+================
+
+=====================================  ======================================  ===================
+clock port                             frequency                               modes
+=====================================  ======================================  ===================
+core_clk                               1.0 GHz                                 func, bist
+ring_clk                               100 MHz, asynchronous to core_clk       func, bist
+scan_clk_0, scan_clk_1, scan_clk_2     200 MHz, rising at 0, 1.667, 3.333 ns   shift
+scan_clk_0                             100 MHz, every group on it              capture
+=====================================  ======================================  ===================
+
+=========  =====================================================  ====================================
+mode       held by case analysis                                  timed
+=========  =====================================================  ====================================
+func       test_mode = 0, scan_en = 0                             functional paths in both clocks
+bist       test_mode = 0, scan_en = 0, BIST running = 1           BIST paths into and out of the macros
+shift      test_mode = 1, scan_en = 1                             chains, one shift clock per group
+capture    test_mode = 1, scan_en free                            all flops on scan_clk_0, scan_en tree
+=========  =====================================================  ====================================
+
+Resets are core_rst_n and ring_rst_n, active low. ASAP7 scan flops have no asynchronous reset, so each domain
+synchronizes its reset in two plain flops, and every unit registers the result once more and uses it as a
+synchronous reset. The cycle rule is in the interface specification, section Resets.
+
+Data organization
+=================
+
+A record is one reader's 36,864 samples of one sector. Position p lies in word w = p / 6, lane p mod 6, bank
+w mod 3 of the record's slot, at address w / 3 (0 to 2,047). A word holds lanes 0 to 5 in bits [6l+5:6l] and three
+even-parity bits, bit 36 + k being the XOR of lanes 2k and 2k + 1.
+
+======  ======  ====  =============  ============================
+slot    reader  pair  macro index m  instances
+======  ======  ====  =============  ============================
+0       A       0     0, 1, 2        u_bank_s0_b0 .. u_bank_s0_b2
+1       B       0     3, 4, 5        u_bank_s1_b0 .. u_bank_s1_b2
+2       A       1     6, 7, 8        u_bank_s2_b0 .. u_bank_s2_b2
+3       B       1     9, 10, 11      u_bank_s3_b0 .. u_bank_s3_b2
+timing  both    0, 1  12, 13         u_tbank_p0, u_tbank_p1
+======  ======  ====  =============  ============================
+
+Each pair has one fakeram_256x64 for its 288 timing words, four to a row in 72 rows. Word b sits in row b / 4,
+bits [16(b mod 4)+15 : 16(b mod 4)], and applies to record positions 128b to 128b + 127. The macro has no write
+mask, so ingest rewrites the whole row from a collecting register on every timing word (lanes not yet received are
+0). Realign can then read a block's word as soon as it arrives.
+
+Reader A sample i is written at position i. Reader B sample i is written at position i + d, where d is the zone
+offset (-64 to +63) committed before the sector's first beat. B samples that fall outside the record are dropped,
+and lanes of a word that no sample reaches are written as 0. At the last beat ingest flushes its partial words.
+
+Units and estimated cells
+=========================
+
+=========================  ==========================================================  ============  =====
+unit                       job                                                         cells (est.)  group
+=========================  ==========================================================  ============  =====
+rsb_realign                window of raw B words, 6-lane filter, write-back             16,000        1
+rsb_coeff_bank             staged and active banks, 16 phase sets x TAPS x 8 bits       3,000         1
+rsb_ingest                 sector and block counts, A and B packers, parity, timing     3,500         0
+rsb_bank_port (x14)        request select, input and output registers, access count     7,000         0, 1, 2
+rsb_read_xbar              macro outputs to realign and detector, one register          2,500         1
+rsb_detector_port          sequencer, prefetch, unpack, parity check, skid buffer        3,500         2
+rsb_slot_manager           pair states, commands, responses, land events                 800           2
+rsb_bist                   March C- sequencer, comparators, fail flags                   3,500         1
+rsb_ring_node, rsb_regs    ring frames in ring_clk, registers in core_clk               4,000         1
+wrappers                   SRAMs, clock gate, clock mux, synchronizers                   200           all
+**total**                  at 8 taps                                                   **44,000**
+=========================  ==========================================================  ============  =====
+
+The estimates are good to about 30%. The bank-port figure includes the 14 access counters. TAPS (8 planned, 6 to
+10 accepted) moves the filter and the coefficient banks by about 2,000 cells a tap and changes no throughput. The
+first synthesis counts cells by unit and TAPS is then set within its range to come nearest 48,000. If the count is
+still off at an end of the range, the planned size is corrected. The design is neither padded nor cut. The group
+column gives the scan group of each unit's clock root in the RTL.
+
+Realignment
+===========
+
+Realign handles one sector at a time, in allocation order, and keeps one more sector queued. It reads each raw B
+word once, holds a window of words w - 1, w and w + 1, and writes all 6,144 aligned words back with fresh parity.
+It runs at one word a cycle, 1.5 times the ingest rate, so its lag does not accumulate.
+
+With the block's timing word {drift[7:0] signed, phase[7:0]} and j = p mod 128::
+
+    s   = 128 * phase + drift * j          signed 17 bits, -0.5 to +1.5 samples in units of 2^-15
+    n   = s >>> 15                         whole-sample shift, -1, 0 or +1
+    phi = s[14:11]                         phase set
+    y[p] = sat6((sum_k c[phi][k] * x[p + n + k - TAPS/2 + 1] + 32) >>> 6),   k = 0 .. TAPS-1
+
+sat6 saturates to -32..31. x is 0 outside the record and at every position that no B sample of the sector
+reaches (p < d for d > 0, p > 36,863 + d for d < 0). y is computed by the same formula at every position. The
+window of three words covers the taps for TAPS up to 10. The positions of one word may lie in two blocks, and each
+lane then uses its own block's timing word.
+
+Realign may read raw word r only when ingest reports r as final (written, or never to be written in this sector),
+or the fill is over. It may compute output word w only when the timing words of positions 6w to 6w + 5 are in the
+macro. The second condition matters at large positive offsets. At d = +63 the samples for the start of block b
+arrive about 16 beats before its timing word, so realign stalls for those beats and then catches up within the
+block. The last timing word arrives at beat 9,184, 31 beats before the end, so the tail is unaffected.
+
+The datapath is pipelined as phase and coefficient select (a registered 16-to-1 multiplexer per lane and tap),
+6 x TAPS multiplies, two adder-tree stages, round and saturate, and parity, about eight stages in all.
+
+Coefficients are staged. Ring writes go to the staged bank and a commit write marks the set for loading. The
+staged set is copied to the active bank in the first cycle in which no sector of the old generation is filling or
+queued or running in realign. A sector starts in realign only when its generation is the active one, so no sector
+is filtered with a mix of sets. Until the copy is done, staging writes and a second commit are answered with
+retry.
+
+Bank access
+===========
+
+=========================================  =============  =============  ==============  ==============  =========
+macros (sustained workload)                ingest writes  realign reads  realign writes  detector reads  per cycle
+=========================================  =============  =============  ==============  ==============  =========
+A slot being filled (3)                    2/9                                                           0.22
+B slot being filled (3)                    2/9            2/9 (1/3)      2/9 (1/3)                       0.67 (0.89)
+held pair, A and B (6)                                                                   2/9             0.22
+timing macro of the pair being filled      1/32           about 1/32                                     0.06
+=========================================  =============  =============  ==============  ==============  =========
+
+Figures in parentheses apply while realign catches up. The detector reads only the held pair, and ingest and
+realign only the other one, so a macro can only see ingest against realign, or realign's read against its write.
+Realign avoids the bank that ingest's lookahead says will be written in the next cycle, and never reads and writes
+one bank in one cycle. The bank port's fixed priority (BIST, ingest write, realign write, realign read, detector
+read) is only a guard.
+
+A read has READ_LATENCY = 4. A request registered by its requester in cycle t is registered by the bank port at the
+end of t, accessed at the end of t + 1, captured by the bank port's output register at the end of t + 2 and by the
+read crossbar at the end of t + 3, and used in t + 4. A write presented in cycle t is in the macro at the end of
+t + 1, so a read presented in t + 1 or later returns it. The chip enable is forced low by scan_en.
+
+Detector read and slot management
+=================================
+
+Each pair has a filling flag, a count of sectors allocated to it and neither landed nor abandoned (0 to 2), and a
+held flag. The count is needed because a pair can fill sector k + 1 while realign finishes sector k in it. A pair is
+aligning while its count is non-zero, landed when the count is zero and the latest sector allocated to it has
+landed, and idle otherwise. A pair whose latest sector was abandoned is therefore idle, because that sector has
+overwritten part of the older record.
+
+At a first beat the sector goes to the pair that did not receive the previous sector, unless that pair is held,
+and then to the same pair again. At most one pair is held, so a landed sector can be held until the next-but-one
+sector starts. The accept and refuse rules of hold, redetect and release are in the interface specification.
+
+The detector port reads the A and B words of one word index together, through the crossbar, into a prefetch
+buffer, and unpacks two 6-sample words into three 4-position beats. When a pair becomes held, the port loads the
+head of the record and cmd_ready stays low until it is loaded. The sequencer reads on past word 6,143 into the
+head of the record, so a redetect queued during an iteration continues with no bubble, and the first beat of a new
+iteration leaves within 7 cycles of its redetect regardless of the pipeline depth. We plan 3.
+
+Ring, registers, resets and BIST
+================================
+
+The ring node decodes frames in ring_clk and passes one request at a time to rsb_regs by a four-phase
+request/acknowledge handshake through two-flop synchronizers. The zone offset is staged like the coefficients. The
+commit copies it to the committed register at once, and ingest takes the committed value at each first beat, so
+the offset travels with its sector.
+
+A core reset clears the pair states and every core register. A ring reset clears only the ring node and abandons
+its pending request. BIST is started by a register write and refused while a pair is held, a command response is
+owed, an iteration runs, or BIST runs. Otherwise it abandons the sectors being filled or aligned, sets both pairs
+idle, keeps cmd_ready low, and runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0) on all 14
+macros in parallel at core speed. The 256x64 macros run their 256 addresses within the same sequence. A run takes
+10 x 2,048 = 20,480 cycles. Ingest then waits for a first beat.
+
+Clocks, scan and clock gating
+=============================
+
+Every scan group has its own clock root, an rsb_clock_mux in AND-OR form::
+
+    core_clk_gK = test_mode ? (scan_en ? scan_clk_K : scan_clk_0) : core_clk     K = 0, 1, 2
+    ring_clk_g  = test_mode ? (scan_en ? scan_clk_1 : scan_clk_0) : ring_clk
+
+A select change while every input is low gives no edge. The select follows scan_en, so the test protocol changes
+scan_en only while all three shift clocks are stopped low. Otherwise a group's root could switch from a low shift
+clock to a high one and clock a third of the flops once more. The protocol, which the chain and group description
+repeats, is:
+
+1. With core_clk and ring_clk stopped low, set test_mode = 1.
+2. Set scan_en = 1 and shift with the three clocks at 200 MHz, rising at 0, 1.667 and 3.333 ns of each 5 ns period.
+3. Stop all three clocks low. After at least 5 ns set scan_en = 0, and after at least 5 ns more apply the capture
+   pulses on scan_clk_0 at 100 MHz, with scan_clk_1 and scan_clk_2 held low.
+4. Stop scan_clk_0 low, wait 5 ns, set scan_en = 1, wait 5 ns, and unload as in step 2.
+
+The groups follow the floorplan (group 0 west, 1 middle, 2 east). Each holds a third of the flops within 5% and
+eight chains of its own, 24 in all. Chain c (0 to 23) runs from scan_in[c] to scan_out[c] and belongs to group
+c / 8. No chain crosses groups, so no link launches in one phase and captures in another, and hold in shift is an
+ordinary same-clock check. Chains are stitched by location inside a group and never end on the first stage of a
+synchronizer. The RTL assignment of units to roots (table above) is a start. The scan stage moves flops between
+roots by location until the groups balance, keeps each macro with its bank port, and places group boundaries
+between pin channels. At about 10,000 flops a chain holds about 420 flops, and one load takes about 2.1 us.
+
+Clock gates (ICGx1 behind rsb_clock_gate, with SE on scan_en) cover the filter pipeline, the coefficient words, the
+detector path, BIST and each bank port. The SRAM chip enables are held low by scan_en, so shift makes no accesses.
+test_mode gates scan_in and scan_out at the block edge, so both are constant in the functional modes.
+
+Floorplan
+=========
+
+Macros
+------
+
+Both macro types have their pins on M4 along the west edge in R0, with clock, enables and address at the top. We
+stand every macro upright along the north edge, flipped so that those pins come to the bottom, beside the logic
+band. The table gives pin heights above the macro's south edge after the flip.
+
+================  =============  ==========  =====  ==================================================
+macro             size (um)      area (um2)  count  pins after flip (um)
+================  =============  ==========  =====  ==================================================
+fakeram7_2048x39  20.33 x 166.6  3,387.0     12     clk 1.9, ce 3.7, we 5.5, addr 8.2-26.0,
+                                                    wd 28.8-96.3, rd 99.1-166.5
+fakeram_256x64    16.72 x 42.0   702.2       2      clk 0.3, ce 0.6, we 0.9, addr 1.8-3.8,
+                                                    wd 4.7-22.9, rd 23.8-41.9
+================  =============  ==========  =====  ==================================================
+
+The macros stand in facing pairs, R180 on the west and MX on the east of each pair, with a pin channel between
+them. West to east: (s0b0, s0b1), (s0b2, s1b0), (s1b1, s1b2), then the timing macros (u_tbank_p0, u_tbank_p1) at the
+south end of the central gap, then (s3b0, s3b1), (s3b2, s2b0), (s2b1, s2b2). The reader B slots stand on each side
+of the centre, above the filter. The space north of the timing macros is the ring channel.
+
+Outline
+-------
+
+Utilization counts the macros. With A_macro the macro area and A_cells the standard-cell area after scan (every
+flop at the size of its scan twin)::
+
+    A_core = (A_macro + A_cells) / 0.53
+    H      = sqrt(A_core / 1.5)            W = 1.5 H
+
+- A_macro = 12 x 3,387.0 + 2 x 702.2 = 42,048 um2.
+- A_cells is taken as 6,500 um2 until the first synthesis (about 10,000 scan flops at 0.36 um2 and 38,000 other
+  cells at about 0.075 um2).
+- A_core = 91,600 um2, W = 370.7 um, H = 247.1 um, snapped to the 0.27 um rows and 0.054 um sites.
+- The die adds 2.16 um on each side for the pins, about 375.0 x 251.4 um.
+- Each 1,000 um2 of cells moves W by about 3.8 um and H by about 2.5 um.
+
+The floorplan stage computes the outline from the synthesized netlist by this formula. The outline is fixed at RTL
+freeze, and the figures recorded then replace the ones above.
+
+Macro row and channels
+----------------------
+
+========================================================  ==========
+item                                                      width (um)
+========================================================  ==========
+12 sample macros                                          243.96
+2 timing macros                                           33.44
+7 pin channels at 10 um (6 sample pairs, 1 timing pair)   70.00
+sum                                                       347.40
+left for the two ends and six back-to-back joints         23.3
+========================================================  ==========
+
+With 12 um channels the row would leave 9 um for eight gaps, too little for halos, so the channels are 10 um. A
+channel holds two bank ports of about 115 flops (52 input registers, 39 output registers, a 24-bit access counter)
+and 300 other cells each, about 150 um2 with the SRAM hold delay cells. A 1 um halo on each macro edge leaves 8 um
+of rows, so at 50% local density the bank ports take the south 40 um of the channel, near the macro clock pins
+(1.9 um) and address pins (up to 26 um). Farther north a soft blockage leaves the channel to buffers and delay
+cells. Write data then run up to 96 um north and read data come down from up to 166.5 um, which still fits easily
+(240 ps from the clock with the macro's 10% derate, about 100 ps of buffered wire, setup and uncertainty).
+
+The logic band below the row is H - 166.6 um less a 2 um halo, about 78 um tall and 28,900 um2. It holds ingest at
+its west end, realign and the coefficient bank in the middle below the B slots, the register file and ring node
+below the ring channel, and the detector port and slot manager at the east end. The ingest and read buses run
+east-west along the band with one register stage at mid-block. Cells fill the band to about 20%, which leaves room
+for repair buffers.
+
+Pins
+----
+
+=====  ==========================================================================  =====  =========================
+side   ports                                                                       count  placement
+=====  ==========================================================================  =====  =========================
+west   core_clk, core_rst_n, ing_valid, ing_first, ing_a, ing_b, ing_timing        68     band height, core_clk mid-band
+east   det_valid, det_ready, det_data, det_last, cmd_*, land_valid, land_pair       60     band height
+north  ring_clk, ring_rst_n, ring_in_*, ring_out_*, ring_node_id                   106    over the central gap
+south  scan_clk_0..2, scan_en, test_mode, scan_in, scan_out                        53     chain c in group c / 8's third
+=====  ==========================================================================  =====  =========================
+
+Power grid and bumps
+--------------------
+
+Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps (M5 over the macros to reach their M4 supply
+rails) and an M8/M9 mesh fed from bumps. Bump centres are at (25 + 50i, 25 + 50j) um from the die's lower-left
+corner, VDD where i + j is even and VSS where it is odd. Each bump is a 20 um pad, modelled as feed points on its own
+net's M9 straps within the pad, so each bump column carries one VDD and one VSS M9 strap, both under the pad. M8
+straps follow the bump rows at the same pitch. At the die above, the array is 7 columns by 5 rows, 35 bumps (18 VDD,
+17 VSS). With every pad inside the die it stays so for any die from 335 to 385 um wide and 235 to 285 um tall.
+
+Clock tree and insertion delay
+==============================
+
+core_clk enters on the west edge at mid-band (about 39 um). A trunk runs east along the band to the three group
+muxes, each at the centre of its group. The east-west run is on M6, with M7 for the north-south drops (in this kit
+M6 is horizontal and M7 vertical). Because the bank-port registers stand at the south end of the channels, the
+farthest sinks are the east end of the band (about 410 um from the clock pin) and the top of the easternmost
+channel's registers (x about 343 um, 120 um up, about 425 um).
+
+======================================================  ===========  =================
+segment                                                 length (um)  estimate at SS
+======================================================  ===========  =================
+pin to group 2 mux, buffered trunk (0.41-0.51 ps/um)    about 310    130 to 160 ps
+group mux                                                            40 ps
+group 2 subtree to its farthest leaf                    about 115    50 to 60 ps
+clock gate and leaf buffer                                           50 ps
+**total**                                                            **270 to 310 ps**
+======================================================  ===========  =================
+
+The limit is 350 ps of insertion delay and 80 ps of skew, and we plan 300 ps and 50 ps. Had the bank-port registers
+stood along the whole pin edge, the far ones would have been 510 to 550 um from the pin, at 370 to 395 ps. The macro
+clock pins are balanced with the flops. The SRAM inputs have 50 ps of hold at every corner, which delay cells in the
+channels meet. There is room for about five per input, and 772 macro inputs at two each add about 90 um2, 1.4% of
+the cell area. scan_in and the ring inputs are timed against their clock pin with a minimum delay of 0, so their
+first flops need data delay about equal to their tree's insertion, and hold repair adds it.
+
+The ring tree is small and timed at 100 MHz. Insertion delay and skew are measured over every core_clk sink, flops
+and macro clock pins, at SS and FF, by scripts/clock_report.tcl after clock tree synthesis.
+
+Pipeline latencies
+==================
+
+==================================================  =======  ====================================================
+path                                                cycles   basis
+==================================================  =======  ====================================================
+bank read (READ_LATENCY)                            4        requester, bank port, macro, bank port, crossbar
+write to a later read of the same word              1        write in the macro at the end of the next cycle
+command response                                    3        port register, decision, response register
+first sample after redetect (limit 7)               3        head held in the detector port's output buffer
+realign datapath                                    about 8  select, multiply, two adder stages, round, parity
+last ingest beat to land_valid (limit 64)           10-30    below
+==================================================  =======  ====================================================
+
+At the last beat realign trails ingest by a few words. At d = -64 the last 64 positions get no sample (ten whole
+words and part of another) and are finished after the last beat, about 15 words at one a cycle, plus the read latency (4), the
+datapath (8), the write (2) and the land pulse (1), about 30 cycles. At d = +63 the timing stall of the last block
+drains by about beat 9,213. The testbench reports the worst case as align_cycles.
+
+Budgets
+=======
+
+==========================  ==========================================  ================================================
+item                        limit                                       plan
+==========================  ==========================================  ================================================
+core period                 1.0 ns at SS 0.63 V 100 C, 5% OCV, 30 ps    at placement, ideal clocks, derates and
+                            setup uncertainty                           uncertainty applied: +75 ps on paths between
+                                                                        group muxes, +30 ps elsewhere
+SRAM read                   218 ps clock to output, typical view        registered at the south end of its channel
+detector first sample       7 cycles                                    3
+realignment                 64 cycles after the last ingest beat        10 to 30
+insertion delay, skew       350 ps, 80 ps                               300 ps, 50 ps
+SLVT cells                  28% of cells                                below 20%, in the filter's critical stages
+hold buffers                10% of cell area                            below 5%, most at the SRAM inputs
+static IR drop              3% at 1.25 x the larger of workload and     2.4% at each one's own power
+                            shift power
+==========================  ==========================================  ================================================
+
+The placement targets cover what the tree adds later. Paths between group muxes branch on the trunk, so they see
+up to 50 ps of skew plus 5% OCV on about 250 ps of clock path below the branch on each side, 75 ps in all. Inside a
+group the branch is at or below the group mux, and we expect about 20 ps of skew plus 10 ps of OCV, 30 ps in all.
+The long ingest and read buses cross between groups, hence their register stage at mid-block. Placed timing is
+recorded in runs/ with the worst paths between groups listed apart, and is checked again after the scan stage has
+moved flops between groups.
+
+Power and IR drop
+=================
+
+The SRAM power for IR is 3.0 mW per fakeram7_2048x39 and 1.0 mW per fakeram_256x64 at one access a cycle, scaled
+by the access rate. These are estimates, as is every figure that rests on the macros' typical-only views.
+
+==========================================  ======  ==========  ===================
+macros                                      count   rate        mW
+==========================================  ======  ==========  ===================
+B slot being filled                         3       2/3         6.0 (8.0 catching up)
+A slot being filled                         3       2/9         2.0
+held pair                                   6       2/9         4.0
+timing macros                               2       1/16 or 0   0.1
+**total**                                                       **about 12**
+==========================================  ======  ==========  ===================
+
+With the logic we expect about 30 mW in the workload and under 8 mW in shift (no SRAM accesses). Static drop is
+linear in current, so 3% at 1.25 times a power is 2.4% at that power. At 0.63 V that is 15.1 mV per rail at the
+measured power. We hold each map, workload and shift, to 2.4% at its own power, which covers whichever draws more.
+The sign-off command checks the functional map against its locked 2.4%. It takes one power figure per macro type,
+so it gets the highest per-instance rate in the workload (the B slot being filled, 2.0 mW a macro). Our own maps use
+each instance's measured rate, which the workload run reads from the access counters. Shift IR is our own script,
+with the same bump sources.
+
+BIST is not an IR case of the requirements. It runs all 14 macros at one access a cycle, about 38 mW in the macros
+alone, so its drop will be larger than the workload's.

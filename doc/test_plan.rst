@@ -1,0 +1,136 @@
+=========
+Test plan
+=========
+
+The RSB is checked at four levels. A Python reference model fixes the arithmetic and the slot rules and writes
+the sector vectors. Unit testbenches exercise the units with the most state on their own. The self-checking
+top-level testbench, written from the RSB interface and the model and not by the RTL's authors, checks the block
+at its ports. The flow scripts and the sign-off command then hold the layout to the targets. This page lists what
+each run checks. Results and figures are recorded in runs/ and in the README's targets table.
+
+Reference model
+===============
+
+model/rsb_model.py is bit-exact for the A and B packing with the zone offset, parity, timing rows, realignment,
+detector beats and the slot manager's accept and refuse rules. It is run by ``python3 -m pytest model/test_model.py``.
+
+==========================  ==================================================================================
+tests                       what they hold
+==========================  ==================================================================================
+phase arithmetic            DR1 cases (phase 0 with drift -1, phase 248 with drift +64), 17-bit range,
+                            round half up and saturation, the filter against a direct sum
+offset edges                d = +5, -64 and +63 with the zero rule, second-review case 1 (word 21 at d = +63)
+word and row layout         parity, partial words, timing rows, coefficient words, port layouts, pass-through
+slot manager                allocation, hold, redetect and release rules, BIST start, same-edge ordering,
+                            response timing, DR3, abandoned sector
+generated cases             every committed case in tests/cases/ matches a fresh run of the generator
+==========================  ==================================================================================
+
+``python3 model/gen_cases.py --taps N --out tests/cases`` writes one folder per case, each one sector, with
+beats.hex (one ingest beat a line), config.hex (TAPS, offset, staged coefficient words) and expect.hex (the
+expected det_data of every beat of an iteration).
+
+==========  =================================================================================
+case        content
+==========  =================================================================================
+pass        pass-through coefficients, d = 0, timing words 0
+zero        d = 0, random samples, timing words and coefficients
+neg64       d = -64
+pos5        d = +5, the DR5 edge
+pos63       d = +63 with timing words that change by at least a quarter sample a block
+dr1         blocks alternating phase 0 with drift -1 and phase 248 with drift +64
+zone_old    first sector of the zone change, old offset and coefficients
+zone_new    sector after the commit, new offset and coefficients
+==========  =================================================================================
+
+Unit testbenches
+================
+
+=====================  ================================  ========================================================
+folder                 units                             checks
+=====================  ================================  ========================================================
+tests/unit/detector    rsb_slot_manager,                 refusals, hold and head load, redetect queueing, release
+                       rsb_detector_port                 during an iteration, parity on both paths, BIST start
+                                                         refused while held, response timing, no unknown control
+                                                         output after reset, against a behavioural store
+tests/unit/ring        rsb_ring_node, rsb_regs           frames, forwarding, retry, nack reasons, register access,
+                                                         handshake, at three phases of ring_clk against core_clk
+tests/unit/realign     rsb_realign, rsb_coeff_bank       aligned words against vectors from the model
+=====================  ================================  ========================================================
+
+Each folder has a Makefile with ``test`` and ``lint`` targets (Verilator, two threads).
+
+Top-level bench runs
+====================
+
+The testbench (top rsb_tb) reads the cases from tests/cases/ and compares every detector beat with expect.hex. A
+run is chosen by a plusarg, and CI runs them through ``signoff run signoff/rsb.toml --only lock,design,bench``.
+Every run also checks the port rules that it passes through (one response per accepted command at e + 3, cmd_ready
+low for two cycles after an acceptance, det_data stable while det_ready is low, one land_valid per sector).
+
+=================  ===================================================================================  ===========
+run                checks                                                                               covers
+=================  ===================================================================================  ===========
+test=workload      zero-gap sectors with one pair held and redetected continuously. Prints FIGURE       DR2, DR4,
+                   align_cycles, iteration_cycles and first_sample_cycles, and each macro's access      DR12
+                   rate read from ACCESS_COUNT over the ring.
+test=resets        core reset alone and ring reset alone, each in mid-traffic, then an ingest beat,      resets
+                   a command and a ring request in the first cycle each may be taken, as the
+                   interface's section Resets gives.
+test=commands      accept and refuse rules, hold and a first beat at one edge, redetect right after      DR2, DR3
+                   det_last and right after a hold, pair 0 held with zero-gap sectors into pair 1
+                   and a hold of pair 1 right after its land_valid (refused), det_ready back-pressure,
+                   illegal op and REFUSED_COUNT.
+test=offsets       cases neg64, zero, pos5 and pos63 over stale data from an earlier sector, every      DR5, SR1
+                   position against the model, align_cycles.
+test=zone          zone change in mid-sector with zero-gap sectors. The current sector keeps the old    DR6, SR2
+                   set and the next one uses the new set. Staging writes and a commit while the load
+                   is pending get nack retry, an offset write after the commit does not reach the
+                   next sector.
+test=phase         case dr1, position by position.                                                      DR1
+test=ring          forwarding, collisions with forwarded frames, a second request while one is          ring
+                   pending, nack 3 on unknown and read-only registers, reset values of every register.
+test=bist          BIST passes on every macro, each BIST_INJECT bit flags its own macro only, start     DR8, SR3
+                   refused during an iteration, start after release runs, both pairs idle and a hold
+                   refused after BIST, cmd_ready low while it runs, a first beat in the first cycle
+                   after it ends.
+test=parity        parity_inject on A words, PARITY_COUNT_0 and PARITY_ADDR_0, clear_counters.          parity
+=================  ===================================================================================  ===========
+
+Flow checks
+===========
+
+=====================================  ======================================================================  ========================
+check                                  what it holds                                                           status
+=====================================  ======================================================================  ========================
+make synth-count                       cells by unit at the first synthesis, the TAPS decision (DR11)          flow, recorded in runs/
+make place                             placed timing at SS in func, bist, shift and capture, with scan flops   flow, in CI
+                                       and clock gates. Targets +75 ps between group muxes, +30 ps elsewhere
+                                       (SR5). Fails on an unconstrained endpoint, a constraint that matches
+                                       nothing, an illegal macro or an unconnected supply.
+scripts/check_floorplan.py             utilization, keep-outs, pin sides, macro orientation (DR9), routing     in CI
+                                       layers, chains once they exist
+signoff run --early                    constraints and taps on the placed database                             in CI
+scripts/clock_report.tcl               insertion delay at most 350 ps and skew at most 80 ps over every        planned, not yet run
+                                       core_clk sink, flops and macro clock pins, at SS and FF (DR9, SR4)
+shift simulation                       load, capture and unload through every chain with the three staggered   planned, not yet run
+                                       clocks on the final netlist, and one run that breaks the DR7 protocol
+BIST on the final netlist              test=bist on the gate-level netlist                                     planned, not yet run
+four-state simulation                  no control output unknown after reset (Icarus)                          planned, not yet run
+SLVT share, hold-buffer area           at most 28% of cells, at most 10% of cell area                          planned, not yet run
+scan groups                            a third of the flops per group within 5%, eight chains each             planned, not yet run
+IR maps                                workload and shift, at most 2.4% at each one's power (DR12)             planned, not yet run
+=====================================  ======================================================================  ========================
+
+Each of our scripts is shown to fail once on a bad input before it is relied on.
+
+Not yet covered
+===============
+
+- Everything after placement: clock tree, routing, extraction, the whole sign-off run, and the checks marked
+  planned above.
+- The bank-port register placement of SR4 is set in the floorplan but measured only by the clock report after
+  clock tree synthesis.
+- The placement targets of SR5 are checked again only after the scan stage has moved flops between groups.
+- BIST is not an IR case of the requirements, and its drop is not mapped.
+- SRAM timing and power rest on typical-only views, so those figures are estimates.
