@@ -1,0 +1,681 @@
+// Reader B realignment: reads raw words behind ingest, filters them and writes the aligned words back in place.
+module rsb_realign #(
+  parameter int TAPS = 8
+) (
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 scan_en,
+  input  logic                 abort,
+  input  logic [16*TAPS*8-1:0] coeff_active,
+  input  logic                 gen_active,
+  input  logic                 sector_valid,
+  input  logic                 sector_pair,
+  input  logic [6:0]           sector_offset,
+  input  logic                 sector_seq,
+  input  logic                 sector_gen,
+  input  logic                 fill_active,
+  input  logic                 fill_pair,
+  input  logic                 fill_seq,
+  input  logic [12:0]          fill_word_limit,
+  input  logic [8:0]           fill_timing_limit,
+  input  logic                 ing_b_next_valid,
+  input  logic                 ing_b_next_pair,
+  input  logic [1:0]           ing_b_next_bank,
+  input  logic                 ing_t_next_valid,
+  input  logic                 ing_t_next_pair,
+  input  logic [38:0]          rd_data,
+  input  logic                 rd_data_valid,
+  input  logic [63:0]          trd_data,
+  input  logic                 trd_data_valid,
+  output logic                 rd_valid,
+  output logic                 rd_pair,
+  output logic [1:0]           rd_bank,
+  output logic [10:0]          rd_addr,
+  output logic                 wr_valid,
+  output logic                 wr_pair,
+  output logic [1:0]           wr_bank,
+  output logic [10:0]          wr_addr,
+  output logic [38:0]          wr_data,
+  output logic                 trd_valid,
+  output logic                 trd_pair,
+  output logic [7:0]           trd_addr,
+  output logic                 align_done,
+  output logic                 align_done_pair,
+  output logic [1:0]           busy_gen_valid,
+  output logic                 par_err_valid,
+  output logic                 par_err_pair,
+  output logic [12:0]          par_err_word,
+  output logic                 busy
+);
+
+  localparam logic [12:0] WORDS = 13'd6144;
+  localparam logic [12:0] LAST_WORD = 13'd6143;
+  localparam logic [8:0]  BLOCKS = 9'd288;
+  localparam int          RAW_DEPTH = 8;
+  localparam int          TIMING_DEPTH = 4;
+  localparam int          OUT_DEPTH = 12;
+  localparam logic [3:0]  FLUSH_CYCLES = 4'd8;
+  localparam logic [2:0]  SWITCH_WAIT = 3'd4;
+
+  // LOCAL RESET
+  logic reset_q;
+
+  always_ff @(posedge clk) begin
+    reset_q <= reset;
+  end
+
+  // FLUSH AFTER RESET OR ABORT
+  // Reads issued before an abort still return for a few cycles, so their data is dropped until the count runs out.
+  logic [3:0] flush_count;
+  logic       flushing;
+  logic       clear;
+
+  assign clear = reset_q | abort;
+  assign flushing = flush_count != 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      flush_count <= FLUSH_CYCLES;
+    end else if (flushing) begin
+      flush_count <= flush_count - 4'd1;
+    end
+  end
+
+  // SECTOR QUEUE
+  logic       current_valid;
+  logic       current_pair;
+  logic [6:0] current_offset;
+  logic       current_seq;
+  logic       current_gen;
+  logic       current_fill_seen;
+  logic       current_fill_full;
+  logic [2:0] current_switch_count;
+  logic       queue_valid;
+  logic       queue_pair;
+  logic [6:0] queue_offset;
+  logic       queue_seq;
+  logic       queue_gen;
+  logic       queue_fill_seen;
+  logic       queue_fill_full;
+  logic [2:0] queue_switch_count;
+  logic       drain_valid;
+  logic       drain_gen;
+  logic       current_match;
+  logic       queue_match;
+  logic       new_match;
+  logic       limits_full;
+  logic       current_fill_done;
+  logic       run;
+  logic       front_done;
+  logic       last_write;
+
+  assign current_match = fill_active & (fill_pair == current_pair) & (fill_seq == current_seq);
+  assign queue_match = fill_active & (fill_pair == queue_pair) & (fill_seq == queue_seq);
+  assign new_match = fill_active & (fill_pair == sector_pair) & (fill_seq == sector_seq);
+
+  assign limits_full = (fill_word_limit == WORDS) & (fill_timing_limit == BLOCKS);
+
+  // A fill is over once its limits were seen full. A fill that ingest left for another sector before that counts as
+  // over only SWITCH_WAIT cycles later, because ingest may still present the last staged words of the old sector. A
+  // descriptor that arrives before ingest shows its sector waits, since the wait starts only after a match was seen.
+  assign current_fill_done = current_fill_full | (current_switch_count == SWITCH_WAIT);
+
+  assign run = current_valid & (current_gen == gen_active) & ~flushing;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      current_valid <= 1'b0;
+      current_pair <= 1'b0;
+      current_offset <= 7'd0;
+      current_seq <= 1'b0;
+      current_gen <= 1'b0;
+      current_fill_seen <= 1'b0;
+      current_fill_full <= 1'b0;
+      current_switch_count <= 3'd0;
+      queue_valid <= 1'b0;
+      queue_pair <= 1'b0;
+      queue_offset <= 7'd0;
+      queue_seq <= 1'b0;
+      queue_gen <= 1'b0;
+      queue_fill_seen <= 1'b0;
+      queue_fill_full <= 1'b0;
+      queue_switch_count <= 3'd0;
+      drain_valid <= 1'b0;
+      drain_gen <= 1'b0;
+    end else begin
+      current_fill_seen <= current_fill_seen | current_match;
+      current_fill_full <= current_fill_full | (current_match & limits_full);
+      if (current_fill_seen & ~current_match & (current_switch_count != SWITCH_WAIT)) begin
+        current_switch_count <= current_switch_count + 3'd1;
+      end
+      queue_fill_seen <= queue_fill_seen | queue_match;
+      queue_fill_full <= queue_fill_full | (queue_match & limits_full);
+      if (queue_fill_seen & ~queue_match & (queue_switch_count != SWITCH_WAIT)) begin
+        queue_switch_count <= queue_switch_count + 3'd1;
+      end
+
+      if (front_done) begin
+        current_valid <= queue_valid;
+        current_pair <= queue_pair;
+        current_offset <= queue_offset;
+        current_seq <= queue_seq;
+        current_gen <= queue_gen;
+        current_fill_seen <= queue_fill_seen | queue_match;
+        current_fill_full <= queue_fill_full | (queue_match & limits_full);
+        current_switch_count <= queue_switch_count;
+        if (queue_fill_seen & ~queue_match & (queue_switch_count != SWITCH_WAIT)) begin
+          current_switch_count <= queue_switch_count + 3'd1;
+        end
+        queue_valid <= 1'b0;
+        drain_valid <= 1'b1;
+        drain_gen <= current_gen;
+      end else if (last_write) begin
+        drain_valid <= 1'b0;
+      end
+
+      if (sector_valid) begin
+        if (~current_valid | (front_done & ~queue_valid)) begin
+          current_valid <= 1'b1;
+          current_pair <= sector_pair;
+          current_offset <= sector_offset;
+          current_seq <= sector_seq;
+          current_gen <= sector_gen;
+          current_fill_seen <= new_match;
+          current_fill_full <= new_match & limits_full;
+          current_switch_count <= 3'd0;
+        end else begin
+          queue_valid <= 1'b1;
+          queue_pair <= sector_pair;
+          queue_offset <= sector_offset;
+          queue_seq <= sector_seq;
+          queue_gen <= sector_gen;
+          queue_fill_seen <= new_match;
+          queue_fill_full <= new_match & limits_full;
+          queue_switch_count <= 3'd0;
+        end
+      end
+    end
+  end
+
+  // SECTOR STATUS
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      busy_gen_valid <= 2'b00;
+      busy <= 1'b0;
+    end else begin
+      busy_gen_valid[0] <= (current_valid & ~current_gen) | (queue_valid & ~queue_gen) | (drain_valid & ~drain_gen);
+      busy_gen_valid[1] <= (current_valid & current_gen) | (queue_valid & queue_gen) | (drain_valid & drain_gen);
+      busy <= current_valid | queue_valid | drain_valid;
+    end
+  end
+
+  // OUTPUT BUFFER STATE
+  logic [40:0] out_entry [OUT_DEPTH];   // {last, pair, word}
+  logic [3:0]  out_write_pointer;
+  logic [3:0]  out_read_pointer;
+  logic [3:0]  out_count;
+  logic [3:0]  out_reserved;            // words issued and not yet written
+  logic [1:0]  write_bank;
+  logic [10:0] write_addr;
+  logic        write_go;
+  logic        head_pair;
+  logic        head_last;
+
+  assign head_pair = out_entry[out_read_pointer][39];
+  assign head_last = out_entry[out_read_pointer][40];
+
+  // READ ORDER
+  // Ingest writes two words in three cycles into rotating banks. A read that trails it by a multiple of three words
+  // meets its bank once in every three cycles and can never catch up, so a read blocked by ingest takes the next word
+  // first and the blocked one in the following cycle.
+  logic [12:0] read_word;               // oldest word not yet read
+  logic [1:0]  read_bank;
+  logic [10:0] read_addr;
+  logic [1:0]  read_bank_next;
+  logic [10:0] read_addr_next;
+  logic        read_skipped;            // read_word + 1 was read ahead of read_word
+  logic [3:0]  raw_reserved;            // reads issued and not yet taken into the window
+  logic        ingest_on_read;
+  logic        ingest_on_next;
+  logic        read_allowed;
+  logic        next_allowed;
+  logic        read_in_order;
+  logic        read_ahead;
+
+  assign read_bank_next = (read_bank == 2'd2) ? 2'd0 : read_bank + 2'd1;
+  assign read_addr_next = (read_bank == 2'd2) ? read_addr + 11'd1 : read_addr;
+
+  assign ingest_on_read = ing_b_next_valid & (ing_b_next_pair == current_pair) & (ing_b_next_bank == read_bank);
+  assign ingest_on_next = ing_b_next_valid & (ing_b_next_pair == current_pair) & (ing_b_next_bank == read_bank_next);
+  assign read_allowed = current_fill_done | (current_match & (read_word < fill_word_limit));
+  assign next_allowed = current_fill_done | (current_match & (read_word + 13'd1 < fill_word_limit));
+
+  assign read_in_order = run
+                       & (read_word != WORDS)
+                       & read_allowed
+                       & (raw_reserved != 4'(RAW_DEPTH))
+                       & ~ingest_on_read;
+
+  assign read_ahead = run
+                    & ~read_skipped
+                    & ingest_on_read
+                    & (read_word != LAST_WORD)
+                    & (read_word != WORDS)
+                    & next_allowed
+                    & (raw_reserved < 4'(RAW_DEPTH - 1))
+                    & ~ingest_on_next;
+
+  // READ AND WRITE SELECT
+  // The read goes first unless the output buffer is nearly full. With the write first, a read and a write that
+  // trail each other by a multiple of three words meet in one bank on every word and both settle at 2/3 of a word
+  // a cycle. With the read first, a blocked write falls one word behind the reads and then no longer meets them.
+  logic [1:0]  select_bank;
+  logic [10:0] select_addr;
+  logic        read_wanted;
+  logic        write_wanted;
+  logic        write_urgent;
+  logic        same_bank;
+  logic        read_go;
+  logic        ahead_go;
+  logic        order_go;
+
+  assign read_wanted = read_in_order | read_ahead;
+  assign select_bank = read_in_order ? read_bank : read_bank_next;
+  assign select_addr = read_in_order ? read_addr : read_addr_next;
+
+  assign write_wanted = (out_count != 4'd0)
+                      & ~flushing
+                      & ~(ing_b_next_valid & (ing_b_next_pair == head_pair) & (ing_b_next_bank == write_bank));
+
+  assign write_urgent = out_count >= 4'(OUT_DEPTH - 4);
+  assign same_bank = (head_pair == current_pair) & (write_bank == select_bank);
+
+  assign read_go = read_wanted & ~(write_wanted & write_urgent & same_bank);
+  assign order_go = read_go & read_in_order;
+  assign ahead_go = read_go & ~read_in_order;
+  assign write_go = write_wanted & ~(read_go & same_bank);
+  assign last_write = write_go & head_last;
+
+  // TIMING FETCH SELECT
+  logic [8:0]  fetch_block;
+  logic [2:0]  timing_reserved;         // rows requested and not yet consumed
+  logic        fetch_allowed;
+  logic        fetch_go;
+
+  assign fetch_allowed = current_fill_done | (current_match & (fetch_block < fill_timing_limit));
+
+  assign fetch_go = run
+                  & (fetch_block != BLOCKS)
+                  & fetch_allowed
+                  & (timing_reserved != 3'(TIMING_DEPTH))
+                  & ~(ing_t_next_valid & (ing_t_next_pair == current_pair));
+
+  // REQUEST REGISTERS
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      rd_valid <= 1'b0;
+      rd_pair <= 1'b0;
+      rd_bank <= 2'd0;
+      rd_addr <= 11'd0;
+      trd_valid <= 1'b0;
+      trd_pair <= 1'b0;
+      trd_addr <= 8'd0;
+    end else begin
+      rd_valid <= read_go;
+      rd_pair <= current_pair;
+      rd_bank <= select_bank;
+      rd_addr <= select_addr;
+      trd_valid <= fetch_go;
+      trd_pair <= current_pair;
+      trd_addr <= {1'b0, fetch_block[8:2]};
+    end
+  end
+
+  // RETURN ORDER
+  // Reads return in the order they were issued. The tag of each read says whether it was in order, ahead of the
+  // oldest unread word, or that word taken late.
+  localparam logic [1:0] TAG_ORDER = 2'd0;
+  localparam logic [1:0] TAG_AHEAD = 2'd1;
+  localparam logic [1:0] TAG_LATE = 2'd2;
+
+  logic [1:0]  flight_tag [RAW_DEPTH];
+  logic [2:0]  flight_write_pointer;
+  logic [2:0]  flight_read_pointer;
+  logic [1:0]  issue_tag;
+  logic [1:0]  return_tag;
+
+  assign issue_tag = ahead_go ? TAG_AHEAD : (read_skipped ? TAG_LATE : TAG_ORDER);
+  assign return_tag = flight_tag[flight_read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (read_go) begin
+      flight_tag[flight_write_pointer] <= issue_tag;
+    end
+  end
+
+  // RAW WORD RETURN
+  logic [12:0] return_count;            // words returned so far
+  logic [15:0] return_count_position;
+  logic [12:0] return_word;
+  logic [15:0] return_position;
+  logic [5:0]  reached;
+  logic [35:0] return_masked;
+  logic [2:0]  return_parity;
+  logic        return_take;
+  logic        parity_bad;
+
+  assign return_take = rd_data_valid & ~flushing;
+
+  always_comb begin
+    case (return_tag)
+      TAG_AHEAD: begin
+        return_word = return_count + 13'd1;
+        return_position = return_count_position + 16'd6;
+      end
+      TAG_LATE: begin
+        return_word = return_count - 13'd1;
+        return_position = return_count_position - 16'd6;
+      end
+      default: begin
+        return_word = return_count;
+        return_position = return_count_position;
+      end
+    endcase
+  end
+
+  // Positions that no B sample of this sector reaches read as zero and are not parity checked.
+  always_comb begin
+    for (int lane = 0; lane < 6; lane++) begin
+      logic signed [17:0] position;
+      logic signed [17:0] offset;
+      position = $signed({2'b00, return_position + 16'(lane)});
+      offset = $signed({{11{current_offset[6]}}, current_offset});
+      reached[lane] = (position >= offset) & (position <= offset + 18'sd36863);
+      return_masked[6*lane +: 6] = reached[lane] ? rd_data[6*lane +: 6] : 6'd0;
+    end
+    for (int pair = 0; pair < 3; pair++) begin
+      return_parity[pair] = ^rd_data[12*pair +: 12];
+    end
+  end
+
+  assign parity_bad = (return_parity != rd_data[38:36]) & (|reached);
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      par_err_valid <= 1'b0;
+      par_err_pair <= 1'b0;
+      par_err_word <= 13'd0;
+    end else begin
+      par_err_valid <= return_take & parity_bad;
+      if (return_take & parity_bad) begin
+        par_err_pair <= current_pair;
+        par_err_word <= return_word;
+      end
+    end
+  end
+
+  // ISSUE POSITION
+  logic        primed;                  // word 0 is in the window
+  logic [12:0] issue_word;
+
+  // RAW WORD BUFFER
+  // Entry k holds the word whose index is k modulo RAW_DEPTH. Reads are reserved, so a word is never more than
+  // RAW_DEPTH - 1 ahead of the word that the window takes next.
+  logic [35:0]          raw_entry [RAW_DEPTH];
+  logic [RAW_DEPTH-1:0] raw_present;
+  logic [2:0]           raw_wanted;     // entry of the next word for the window
+  logic [35:0]          raw_head;
+  logic                 raw_head_present;
+  logic                 raw_pop;
+
+  assign raw_wanted = issue_word[2:0] + 3'(primed);
+  assign raw_head = raw_entry[raw_wanted];
+  assign raw_head_present = raw_present[raw_wanted];
+
+  always_ff @(posedge clk) begin
+    if (return_take) begin
+      raw_entry[return_word[2:0]] <= return_masked;
+    end
+  end
+
+  // TIMING WORD RETURN AND FIFO
+  logic [15:0] timing_entry [TIMING_DEPTH];
+  logic [1:0]  timing_write_pointer;
+  logic [1:0]  timing_read_pointer;
+  logic [2:0]  timing_count;
+  logic [1:0]  return_lane;
+  logic        timing_take;
+  logic        timing_pop;
+
+  assign timing_take = trd_data_valid & ~flushing;
+
+  always_ff @(posedge clk) begin
+    if (timing_take) begin
+      timing_entry[timing_write_pointer] <= trd_data[16*return_lane +: 16];
+    end
+  end
+
+  // ISSUE SELECT
+  logic [6:0]  issue_offset;           // lane 0 position within its block
+  logic [35:0] window_previous;
+  logic [35:0] window_current;
+  logic [35:0] window_next;
+  logic        issue_last;
+  logic        issue_spans;
+  logic        issue_crosses;
+  logic        raw_ready;
+  logic        timing_ready;
+  logic        prime_go;
+  logic        issue_go;
+
+  assign issue_last = issue_word == LAST_WORD;
+  assign issue_spans = issue_offset > 7'd122;
+  assign issue_crosses = issue_offset >= 7'd122;
+  assign raw_ready = issue_last | raw_head_present;
+  assign timing_ready = issue_spans ? (timing_count >= 3'd2) : (timing_count != 3'd0);
+  assign window_next = issue_last ? 36'd0 : raw_head;
+
+  assign prime_go = run & ~primed & raw_head_present;
+  assign issue_go = run & primed & raw_ready & timing_ready & (out_reserved != 4'(OUT_DEPTH));
+  assign front_done = issue_go & issue_last;
+  assign raw_pop = prime_go | (issue_go & ~issue_last);
+  assign timing_pop = issue_go & issue_crosses;
+
+  always_ff @(posedge clk) begin
+    if (prime_go) begin
+      window_previous <= 36'd0;
+      window_current <= raw_head;
+    end else if (issue_go) begin
+      window_previous <= window_current;
+      window_current <= window_next;
+    end
+  end
+
+  // FRONT END COUNTERS
+  // Every counter of the front end starts again when the last word of a sector issues.
+  always_ff @(posedge clk) begin
+    if (clear | front_done) begin
+      read_word <= 13'd0;
+      read_bank <= 2'd0;
+      read_addr <= 11'd0;
+      raw_reserved <= 4'd0;
+      read_skipped <= 1'b0;
+      flight_write_pointer <= 3'd0;
+      flight_read_pointer <= 3'd0;
+      return_count <= 13'd0;
+      return_count_position <= 16'd0;
+      raw_present <= '0;
+      fetch_block <= 9'd0;
+      timing_reserved <= 3'd0;
+      return_lane <= 2'd0;
+      timing_write_pointer <= 2'd0;
+      timing_read_pointer <= 2'd0;
+      timing_count <= 3'd0;
+      primed <= 1'b0;
+      issue_word <= 13'd0;
+      issue_offset <= 7'd0;
+    end else begin
+      if (order_go & read_skipped) begin
+        read_word <= read_word + 13'd2;
+        read_skipped <= 1'b0;
+        if (read_bank == 2'd0) begin
+          read_bank <= 2'd2;
+        end else begin
+          read_bank <= read_bank - 2'd1;
+          read_addr <= read_addr + 11'd1;
+        end
+      end else if (order_go) begin
+        read_word <= read_word + 13'd1;
+        read_bank <= read_bank_next;
+        read_addr <= read_addr_next;
+      end
+      if (ahead_go) begin
+        read_skipped <= 1'b1;
+      end
+      raw_reserved <= raw_reserved + 4'(read_go) - 4'(raw_pop);
+      if (read_go) begin
+        flight_write_pointer <= flight_write_pointer + 3'd1;
+      end
+
+      if (return_take) begin
+        return_count <= return_count + 13'd1;
+        return_count_position <= return_count_position + 16'd6;
+        flight_read_pointer <= flight_read_pointer + 3'd1;
+      end
+      for (int entry = 0; entry < RAW_DEPTH; entry++) begin
+        if (return_take & (return_word[2:0] == 3'(entry))) begin
+          raw_present[entry] <= 1'b1;
+        end else if (raw_pop & (raw_wanted == 3'(entry))) begin
+          raw_present[entry] <= 1'b0;
+        end
+      end
+
+      if (fetch_go) begin
+        fetch_block <= fetch_block + 9'd1;
+      end
+      timing_reserved <= timing_reserved + 3'(fetch_go) - 3'(timing_pop);
+      if (timing_take) begin
+        return_lane <= return_lane + 2'd1;
+        timing_write_pointer <= timing_write_pointer + 2'd1;
+      end
+      if (timing_pop) begin
+        timing_read_pointer <= timing_read_pointer + 2'd1;
+      end
+      timing_count <= timing_count + 3'(timing_take) - 3'(timing_pop);
+
+      if (prime_go) begin
+        primed <= 1'b1;
+      end
+      if (issue_go) begin
+        issue_word <= issue_word + 13'd1;
+        issue_offset <= issue_offset + 7'd6;
+      end
+    end
+  end
+
+  // FILTER
+  logic        filter_valid;
+  logic [35:0] filter_samples;
+  logic [1:0]  filter_tag;
+
+  rsb_realign_filter #(
+    .TAPS (TAPS)
+  ) u_filter (
+    .clk              (clk),
+    .reset            (clear),
+    .scan_en          (scan_en),
+    .coeff_active     (coeff_active),
+    .in_valid         (issue_go),
+    .in_samples       ({window_next, window_current, window_previous}),
+    .in_timing_first  (timing_entry[timing_read_pointer]),
+    .in_timing_second (timing_entry[timing_read_pointer + 2'd1]),
+    .in_offset        (issue_offset),
+    .in_tag           ({issue_last, current_pair}),
+    .out_valid        (filter_valid),
+    .out_samples      (filter_samples),
+    .out_tag          (filter_tag)
+  );
+
+  // PARITY AND OUTPUT BUFFER
+  logic [2:0] out_parity;
+
+  always_comb begin
+    for (int pair = 0; pair < 3; pair++) begin
+      out_parity[pair] = ^filter_samples[12*pair +: 12];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (filter_valid) begin
+      out_entry[out_write_pointer] <= {filter_tag, out_parity, filter_samples};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      out_write_pointer <= 4'd0;
+      out_read_pointer <= 4'd0;
+      out_count <= 4'd0;
+      out_reserved <= 4'd0;
+      write_bank <= 2'd0;
+      write_addr <= 11'd0;
+    end else begin
+      if (filter_valid) begin
+        if (out_write_pointer == 4'(OUT_DEPTH - 1)) begin
+          out_write_pointer <= 4'd0;
+        end else begin
+          out_write_pointer <= out_write_pointer + 4'd1;
+        end
+      end
+      if (write_go) begin
+        if (out_read_pointer == 4'(OUT_DEPTH - 1)) begin
+          out_read_pointer <= 4'd0;
+        end else begin
+          out_read_pointer <= out_read_pointer + 4'd1;
+        end
+      end
+      out_count <= out_count + 4'(filter_valid) - 4'(write_go);
+      out_reserved <= out_reserved + 4'(issue_go) - 4'(write_go);
+
+      if (last_write) begin
+        write_bank <= 2'd0;
+        write_addr <= 11'd0;
+      end else if (write_go) begin
+        if (write_bank == 2'd2) begin
+          write_bank <= 2'd0;
+          write_addr <= write_addr + 11'd1;
+        end else begin
+          write_bank <= write_bank + 2'd1;
+        end
+      end
+    end
+  end
+
+  // WRITE REGISTERS AND COMPLETION
+  logic last_written;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      wr_valid <= 1'b0;
+      wr_pair <= 1'b0;
+      wr_bank <= 2'd0;
+      wr_addr <= 11'd0;
+      wr_data <= 39'd0;
+      last_written <= 1'b0;
+      align_done <= 1'b0;
+      align_done_pair <= 1'b0;
+    end else begin
+      wr_valid <= write_go;
+      if (write_go) begin
+        wr_pair <= head_pair;
+        wr_bank <= write_bank;
+        wr_addr <= write_addr;
+        wr_data <= out_entry[out_read_pointer][38:0];
+      end
+      last_written <= last_write;
+      align_done <= last_written;
+      align_done_pair <= wr_pair;
+    end
+  end
+
+endmodule

@@ -1,0 +1,82 @@
+include = "signoff/rsb.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rsb_func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/rsb_bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rsb_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/rsb_capture.sdc"]
+
+# MACROS
+
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "chains are stitched after placement; in functional mode test_mode holds the chain ports at 0"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.ring_req"]
+gated_by = ["u_regs.reset_q"]
+reason = "ring request into the core through u_regs.u_req_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_ack"]
+gated_by = ["u_ring_node.reset_q"]
+reason = "core acknowledge into the ring through u_ring_node.u_ack_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync_core.sync1"]
+gated_by = ["u_ring_node.reset_q"]
+reason = "core reset status into the ring through u_ring_node.u_core_reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.ring_write", "u_ring_node.ring_addr", "u_ring_node.ring_wdata"]
+reason = "held while ring_req is high; u_regs loads them only once its synchronizer shows the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_status", "u_regs.core_rdata"]
+reason = "held while core_ack is high; the ring node loads them only once its synchronizer shows the acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+reason = "asynchronous pins into u_reset_sync_core and u_reset_sync_ring, two plain flops each"
+
+[[crossing]]
+scheme = "static"
+from = ["ring_node_id"]
+reason = "a strap tied at chip level, constant while the block runs"
