@@ -494,6 +494,7 @@ class PairState:
     align_count: int = 0
     has_data: bool = False
     held: bool = False
+    older: int = 0  # sectors allocated before the latest one and not yet landed
 
     @property
     def align(self):
@@ -619,7 +620,9 @@ class SlotManager:
         if state.align_count >= 2:
             raise RuntimeError(f"pair {pair} already has two sectors waiting for realign")
         state.filling = True
+        state.older = state.align_count
         state.align_count += 1
+        state.has_data = False
         self.fill_pair = pair
         self.previous_pair = pair
         return pair
@@ -636,7 +639,11 @@ class SlotManager:
         if state.align_count == 0:
             raise RuntimeError(f"pair {pair} has no sector to land")
         state.align_count -= 1
-        state.has_data = True
+        # Only the latest sector of a pair makes it landed: an older one that lands late was overwritten.
+        if state.older:
+            state.older -= 1
+        else:
+            state.has_data = True
         return pair
 
     def iteration_done(self):

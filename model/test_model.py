@@ -390,6 +390,21 @@ def test_abandoned_sector_leaves_pair_idle():
     assert manager.command(HOLD, 0) is True
 
 
+def test_older_sector_landing_after_abandoned_latest():
+    manager = model.SlotManager()
+    manager.allocate()
+    land(manager, 0)
+    assert manager.command(HOLD, 0) is False
+    assert manager.allocate() == 1
+    manager.fill_done()
+    assert manager.allocate() == 1
+    assert manager.command(RELEASE, 0) is False
+    assert manager.allocate() == 0
+    assert manager.align_done(1) == 1
+    assert manager.status(1) == (False, IDLE, False)
+    assert manager.command(HOLD, 1) is True
+
+
 # GENERATED CASES
 def test_case_round_trip(tmp_path):
     gen_cases.write_case(str(tmp_path), gen_cases.build_case("pos63", 8))

@@ -181,6 +181,7 @@ module rsb_slot_manager (
   logic [1:0] sector_head;
   logic [1:0] sector_tail;
   logic [3:0] sector_abandoned;
+  logic [1:0] latest_sector [2];        // queue entry of the last sector allocated to each pair
   logic       allocating;
   logic       abandoning;
   logic       completing;
@@ -196,6 +197,8 @@ module rsb_slot_manager (
       sector_head <= 2'd0;
       sector_tail <= 2'd0;
       sector_abandoned <= 4'b0000;
+      latest_sector[0] <= 2'd0;
+      latest_sector[1] <= 2'd0;
     end else begin
       if (abandoning) begin
         sector_abandoned[sector_tail - 2'd1] <= 1'b1;
@@ -203,6 +206,7 @@ module rsb_slot_manager (
       if (allocating) begin
         sector_abandoned[sector_tail] <= 1'b0;
         sector_tail <= sector_tail + 2'd1;
+        latest_sector[alloc_pair] <= sector_tail;
       end
       if (completing) begin
         sector_head <= sector_head + 2'd1;
@@ -239,9 +243,10 @@ module rsb_slot_manager (
         align_count[p] <= align_count[p] + {1'b0, count_up[p]} - {1'b0, count_down_done[p]} - {1'b0, count_down_abandon[p]};
 
         // An overwritten or abandoned record is no longer whole, so this wins over a landing.
+        // Only the latest sector of a pair makes it landed, since an older one that lands late was overwritten.
         if (record_lost[p]) begin
           has_data[p] <= 1'b0;
-        end else if (landing && (align_done_pair == p[0])) begin
+        end else if (landing && (align_done_pair == p[0]) && (sector_head == latest_sector[p])) begin
           has_data[p] <= 1'b1;
         end
       end
