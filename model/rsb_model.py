@@ -13,7 +13,7 @@ TIMING_WORDS = 288
 TIMING_ROWS = 72
 ROW_WORDS = 4
 PHASE_SETS = 16
-TAPS_DEFAULT = 8
+TAPS_DEFAULT = 6
 OFFSET_MIN = -64
 OFFSET_MAX = 63
 SAMPLE_MIN = -32
@@ -203,8 +203,9 @@ def default_coefficients(taps=TAPS_DEFAULT):
     return [[64 if tap == taps // 2 - 1 else 0 for tap in range(taps)] for _ in range(PHASE_SETS)]
 
 
-def pack_coefficients(coefficients, taps=TAPS_DEFAULT):
+def pack_coefficients(coefficients, taps=None):
     """COEFF_STAGED words: tap index i = phase set * TAPS + tap, word i / 4, byte i % 4."""
+    taps = taps if taps is not None else len(coefficients[0])
     check_taps(taps)
     words = [0] * (PHASE_SETS * taps // 4)
     for phase_set in range(PHASE_SETS):
@@ -259,8 +260,9 @@ def tap_positions(position, whole, taps=TAPS_DEFAULT):
     return [position + whole + tap - taps // 2 + 1 for tap in range(taps)]
 
 
-def filter_sum(positions, position, timing_words, coefficients, taps=TAPS_DEFAULT):
+def filter_sum(positions, position, timing_words, coefficients, taps=None):
     """Filter sum before rounding at one output position; `positions` is the output of b_positions."""
+    taps = taps if taps is not None else len(coefficients[0])
     _, whole, phase_set = position_phase(timing_words, position)
     total = 0
     for tap, source in enumerate(tap_positions(position, whole, taps)):
@@ -269,8 +271,9 @@ def filter_sum(positions, position, timing_words, coefficients, taps=TAPS_DEFAUL
     return total
 
 
-def realign_positions(positions, timing_words, coefficients, taps=TAPS_DEFAULT):
+def realign_positions(positions, timing_words, coefficients, taps=None):
     """Aligned reader B sample at every record position."""
+    taps = taps if taps is not None else len(coefficients[0])
     check_taps(taps)
     if len(timing_words) != TIMING_WORDS:
         raise ValueError("a sector has 288 timing words")

@@ -1,6 +1,6 @@
 // Read-retry sample buffer top level.
 module rsb #(
-  parameter int TAPS = 8
+  parameter int TAPS = 6
 ) (
   // CORE CLOCK AND INGEST (WEST)
   input  logic        core_clk,

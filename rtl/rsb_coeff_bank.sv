@@ -1,6 +1,6 @@
 // Staged and active coefficient banks of the realignment filter.
 module rsb_coeff_bank #(
-  parameter int TAPS = 8
+  parameter int TAPS = 6
 ) (
   input  logic                 clk,
   input  logic                 reset,

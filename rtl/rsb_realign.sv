@@ -1,6 +1,6 @@
 // Reader B realignment: reads raw words behind ingest, filters them and writes the aligned words back in place.
 module rsb_realign #(
-  parameter int TAPS = 8
+  parameter int TAPS = 6
 ) (
   input  logic                 clk,
   input  logic                 reset,

@@ -1,6 +1,6 @@
 // Eight-stage fractional-delay filter computing six aligned reader B samples a cycle.
 module rsb_realign_filter #(
-  parameter int TAPS = 8
+  parameter int TAPS = 6
 ) (
   input  logic                 clk,
   input  logic                 reset,

@@ -1,6 +1,6 @@
 // Control and status registers behind the ring handshake in the core clock domain.
 module rsb_regs #(
-  parameter int TAPS = 8
+  parameter int TAPS = 6
 ) (
   input  logic         clk,
   input  logic         reset,
