@@ -56,7 +56,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=commands +seed=1",
+      "+test=commands +seed=2",
+      "+test=offsets",
+      "+test=phase",
+      "+test=zone",
+      "+test=ring",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=bist",
+      "+test=parity"
     ]
   },
   "spec": "doc/plan.rst",

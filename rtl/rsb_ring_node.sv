@@ -151,8 +151,9 @@ module rsb_ring_node (
 
   assign nack_frame = {OP_NACK, ring_node_id, in_register, 30'd0, core_reset_sync ? NACK_CORE_RESET : NACK_RETRY};
 
+  // The output also looks at the unregistered reset, so it is low in every cycle in which reset_q is high.
   always_ff @(posedge clk) begin
-    if (reset_q) begin
+    if (reset_q || reset) begin
       ring_out_valid <= 1'b0;
       ring_out_frame <= '0;
     end else if (forward) begin
