@@ -89,6 +89,12 @@ module rsb_bank_port #(
   logic                 read_any;
 
   logic                 compare_valid_q;
+  logic                 bist_active_q;
+  logic                 bist_valid_q;
+  logic                 bist_write_q;
+  logic [10:0]          bist_addr_q;
+  logic                 bist_data_q;
+  logic                 bist_inject_q;
   logic                 compare_expect_q;
   logic                 mismatch;
 
@@ -103,12 +109,12 @@ module rsb_bank_port #(
   assign detector_match = detector_rd_valid & (detector_rd_pair == PAIR) & (detector_rd_bank == 2'(BANK));
 
   // A timing macro takes part in the March sequence only on its own 256 rows.
-  assign bist_match = bist_valid & ((bist_addr >> ADDR_BITS) == 11'd0);
+  assign bist_match = bist_valid_q & ((bist_addr_q >> ADDR_BITS) == 11'd0);
 
   assign request_any = ingest_match | realign_wr_match | realign_rd_match | detector_match;
 
   // The w1 elements of a marked macro write bit 0 inverted, so the following r1 must fail.
-  assign bist_pattern = {WIDTH{bist_data}} ^ {{(WIDTH - 1){1'b0}}, bist_inject & bist_write & bist_data};
+  assign bist_pattern = {WIDTH{bist_data_q}} ^ {{(WIDTH - 1){1'b0}}, bist_inject_q & bist_write_q & bist_data_q};
 
   // FIXED PRIORITY
   // Schedules never collide, so this order only guards the macro.
@@ -120,12 +126,12 @@ module rsb_bank_port #(
     next_tag_realign = 1'b0;
     next_tag_detector = 1'b0;
     next_tag_bist = 1'b0;
-    if (bist_active) begin
+    if (bist_active_q) begin
       next_ce = bist_match;
-      next_we = bist_write;
-      next_addr = bist_addr[ADDR_BITS-1:0];
+      next_we = bist_write_q;
+      next_addr = bist_addr_q[ADDR_BITS-1:0];
       next_wdata = bist_pattern;
-      next_tag_bist = bist_match & !bist_write;
+      next_tag_bist = bist_match & !bist_write_q;
     end else if (ingest_match) begin
       next_ce = 1'b1;
       next_we = 1'b1;
@@ -147,7 +153,7 @@ module rsb_bank_port #(
 
   // CLOCK GATE
   // Runs until the last read has left every stage, so that the output tags and data fall back to zero.
-  assign clock_enable = reset_q | clear_counters | bist_active | bist_clear | request_any | ce_q | tag_realign_q
+  assign clock_enable = reset_q | clear_counters | bist_active_q | bist_clear | request_any | ce_q | tag_realign_q
                         | tag_detector_q | tag_bist_q | read_realign_q | read_detector_q | read_bist_q
                         | rd_realign | rd_detector | compare_valid_q;
 
@@ -157,6 +163,28 @@ module rsb_bank_port #(
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
+
+  // LOCAL BIST STAGE
+  // The BIST sequencer sits mid-block, up to 180 um from this port, so its broadcast is registered here before it
+  // steers the macro inputs. Every BIST access and its expected data therefore run one cycle after they are issued.
+  // These few flops take the free-running clock, so the clock gate's enable sees only the local copy.
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      bist_active_q <= 1'b0;
+      bist_valid_q <= 1'b0;
+      bist_write_q <= 1'b0;
+      bist_addr_q <= '0;
+      bist_data_q <= 1'b0;
+      bist_inject_q <= 1'b0;
+    end else begin
+      bist_active_q <= bist_active;
+      bist_valid_q <= bist_valid;
+      bist_write_q <= bist_write;
+      bist_addr_q <= bist_addr;
+      bist_data_q <= bist_data;
+      bist_inject_q <= bist_inject;
+    end
+  end
 
   // INPUT REGISTERS
   always_ff @(posedge gated_clk) begin
@@ -177,7 +205,7 @@ module rsb_bank_port #(
       tag_realign_q <= next_tag_realign;
       tag_detector_q <= next_tag_detector;
       tag_bist_q <= next_tag_bist;
-      expect_q <= bist_data;
+      expect_q <= bist_data_q;
     end
   end
 

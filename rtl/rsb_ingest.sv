@@ -530,9 +530,15 @@ module rsb_ingest (
   assign t_index = s2_beat[13:5];
   assign t_base = (t_index[1:0] == 2'd0) ? 48'd0 : t_collect_q;
 
+  // Each lane is written at a constant offset. Yosys turns a variable part-select here into a partly out-of-range
+  // select, which Verilator evaluates to zero, so the processed netlist would lose lanes 1 to 3 in simulation.
   always_comb begin
     t_row = {16'd0, t_base};
-    t_row[16*t_index[1:0] +: 16] = s2_timing;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (t_index[1:0] == 2'(lane)) begin
+        t_row[16*lane +: 16] = s2_timing;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
