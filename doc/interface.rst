@@ -182,7 +182,7 @@ with nack 3. A read of a write-only register returns 0. Bits not listed read as 
 ===========  ==================  ======  ===================================================================  ============
 register     name                access  fields                                                               reset
 ===========  ==================  ======  ===================================================================  ============
-0x00         ID                  RO      {8'h52, 8'h53, 8'h42, TAPS[7:0]}                                     0x52534208
+0x00         ID                  RO      {8'h52, 8'h53, 8'h42, TAPS[7:0]}                                     0x52534206
 0x01         CONTROL             RW      [0] ingest_enable, [1] parity_inject                                 0x1
 0x02         COMMAND             WO      [0] commit, [1] bist_start, [2] clear_counters, self-clearing        0
 0x03         STATUS              RO      see below                                                            0
@@ -197,7 +197,7 @@ register     name                access  fields                                 
 0x40+m       COEFF_STAGED_m      RW      m = 0 .. 4*TAPS-1, four taps a word                                  pass-through
 ===========  ==================  ======  ===================================================================  ============
 
-The ID reset value is for TAPS = 8. Parity paths are 0 for detector reads of A, 1 for detector reads of B and 2
+The ID reset value is for TAPS = 6, the value set from the first synthesis. Parity paths are 0 for detector reads of A, 1 for detector reads of B and 2
 for realign's reads of raw B words that ingest wrote in the sector. Macro index m is 3 x slot + bank for the
 sample macros, 12 for pair 0's timing macro and 13 for pair 1's.
 

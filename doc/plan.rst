@@ -5,8 +5,8 @@ RSB specification
 The read-retry sample buffer (RSB) keeps both readers' samples of the latest sectors of a TDMR read channel. When
 a sector fails to decode, the detector holds it and reads it again once per iteration, while later sectors keep
 landing. Reader B is realigned to reader A in place, by a fractional-delay filter, before a sector is announced.
-The block is hardened as one flat level, ``rsb``, in ASAP7 at 1.0 GHz, with about 48,000 standard cells, twelve
-fakeram7_2048x39 macros and two fakeram_256x64 macros.
+The block is hardened as one flat level, ``rsb``, in ASAP7 at 1.0 GHz, with about 57,000 standard cells (48,000
+planned, corrected by the first synthesis), twelve fakeram7_2048x39 macros and two fakeram_256x64 macros.
 
 Ports, registers and the cycle rules seen at them are in the RSB interface specification. Figures in this
 document are estimates until a run that measures them is recorded in runs/.
@@ -95,10 +95,14 @@ wrappers                   SRAMs, clock gate, clock mux, synchronizers          
 =========================  ==========================================================  ============  =====
 
 The estimates are good to about 30%. The bank-port figure includes the 14 access counters. TAPS (8 planned, 6 to
-10 accepted) moves the filter and the coefficient banks by about 2,000 cells a tap and changes no throughput. The
-first synthesis counts cells by unit and TAPS is then set within its range to come nearest 48,000. If the count is
-still off at an end of the range, the planned size is corrected. The design is neither padded nor cut. The group
-column gives the scan group of each unit's clock root in the RTL.
+10 accepted) moves the filter and the coefficient banks and changes no throughput. The first synthesis counts cells
+by unit and TAPS is then set within its range to come nearest 48,000. If the count is still off at an end of the
+range, the planned size is corrected. The design is neither padded nor cut. The group column gives the scan group
+of each unit's clock root in the RTL.
+
+The first synthesis measured about 5,100 cells a tap, not 2,000, and 66,875 cells (flat) at 8 taps. TAPS is
+therefore 6, which gives 56,683 cells, and the planned size is corrected to about 57,000 cells. Realign is the
+largest unit at 34,700 cells (hierarchical count). The record of that run is runs/synth_taps.rst.
 
 Realignment
 ===========
@@ -262,8 +266,10 @@ flop at the size of its scan twin)::
 - The die adds 2.16 um on each side for the pins, about 375.0 x 251.4 um.
 - Each 1,000 um2 of cells moves W by about 3.8 um and H by about 2.5 um.
 
-The floorplan stage computes the outline from the synthesized netlist by this formula. The outline is fixed at RTL
-freeze, and the figures recorded then replace the ones above.
+The floorplan stage computes the outline from the synthesized netlist by this formula. The first full-size netlist
+(run place_trial) gave A_cells = 7,373 um2 plus 661 um2 of scan growth, so A_core = 94,500 um2, a core of 376.704 x
+251.100 um and a die of 381.024 x 255.420 um. The outline is fixed at RTL freeze, and the figures recorded then
+replace these.
 
 Macro row and channels
 ----------------------
