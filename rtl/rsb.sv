@@ -168,6 +168,7 @@ module rsb #(
   logic        alloc_abandon;
   logic        alloc_pair;
   logic        sector_valid;
+  logic        sector_abandon;
   logic        sector_pair;
   logic [6:0]  sector_offset;
   logic        sector_seq;
@@ -222,6 +223,7 @@ module rsb #(
     .alloc_abandon     (alloc_abandon),
     .alloc_pair        (alloc_pair),
     .sector_valid      (sector_valid),
+    .sector_abandon    (sector_abandon),
     .sector_pair       (sector_pair),
     .sector_offset     (sector_offset),
     .sector_seq        (sector_seq),
@@ -306,6 +308,7 @@ module rsb #(
     .coeff_active      (coeff_active),
     .gen_active        (gen_active),
     .sector_valid      (sector_valid),
+    .sector_abandon    (sector_abandon),
     .sector_pair       (sector_pair),
     .sector_offset     (sector_offset),
     .sector_seq        (sector_seq),

@@ -153,7 +153,7 @@ module rsb_bank_port #(
 
   // CLOCK GATE
   // Runs until the last read has left every stage, so that the output tags and data fall back to zero.
-  assign clock_enable = reset_q | clear_counters | bist_active_q | bist_clear | request_any | ce_q | tag_realign_q
+  assign clock_enable = reset_q | clear_counters | bist_active | bist_active_q | bist_clear | request_any | ce_q | tag_realign_q
                         | tag_detector_q | tag_bist_q | read_realign_q | read_detector_q | read_bist_q
                         | rd_realign | rd_detector | compare_valid_q;
 
@@ -167,8 +167,8 @@ module rsb_bank_port #(
   // LOCAL BIST STAGE
   // The BIST sequencer sits mid-block, up to 180 um from this port, so its broadcast is registered here before it
   // steers the macro inputs. Every BIST access and its expected data therefore run one cycle after they are issued.
-  // These few flops take the free-running clock, so the clock gate's enable sees only the local copy.
-  always_ff @(posedge clk) begin
+  // The stage is on this port's gated clock, which also keeps flat synthesis from merging the 14 copies into one.
+  always_ff @(posedge gated_clk) begin
     if (reset_q) begin
       bist_active_q <= 1'b0;
       bist_valid_q <= 1'b0;

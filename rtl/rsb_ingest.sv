@@ -25,6 +25,7 @@ module rsb_ingest (
 
   // SECTOR DESCRIPTOR TO REALIGN
   output logic        sector_valid,
+  output logic        sector_abandon,
   output logic        sector_pair,
   output logic [6:0]  sector_offset,
   output logic        sector_seq,
@@ -197,11 +198,14 @@ module rsb_ingest (
   end
 
   // SECTOR OUTPUTS
+  // sector_abandon comes with the descriptor of a sector whose first beat cut the previous one short.
   always_ff @(posedge clk) begin
     if (clear) begin
       sector_valid <= 1'b0;
+      sector_abandon <= 1'b0;
     end else begin
       sector_valid <= take & in_first_q;
+      sector_abandon <= take & in_first_q & in_sector_q;
     end
   end
 

@@ -9,6 +9,7 @@ module rsb_realign #(
   input  logic [16*TAPS*8-1:0] coeff_active,
   input  logic                 gen_active,
   input  logic                 sector_valid,
+  input  logic                 sector_abandon,
   input  logic                 sector_pair,
   input  logic [6:0]           sector_offset,
   input  logic                 sector_seq,
@@ -69,12 +70,15 @@ module rsb_realign #(
   logic [3:0] flush_count;
   logic       flushing;
   logic       clear;
+  logic       soft_clear;
+  logic       pipe_clear;
 
   assign clear = reset_q | abort;
+  assign pipe_clear = clear | soft_clear;
   assign flushing = flush_count != 4'd0;
 
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (pipe_clear) begin
       flush_count <= FLUSH_CYCLES;
     end else if (flushing) begin
       flush_count <= flush_count - 4'd1;
@@ -108,6 +112,7 @@ module rsb_realign #(
   logic       run;
   logic       front_done;
   logic       last_write;
+  logic       abandon_current;
 
   assign current_match = fill_active & (fill_pair == current_pair) & (fill_seq == current_seq);
   assign queue_match = fill_active & (fill_pair == queue_pair) & (fill_seq == queue_seq);
@@ -120,7 +125,21 @@ module rsb_realign #(
   // descriptor that arrives before ingest shows its sector waits, since the wait starts only after a match was seen.
   assign current_fill_done = current_fill_full | (current_switch_count == SWITCH_WAIT);
 
-  assign run = current_valid & (current_gen == gen_active) & ~flushing;
+  assign run = current_valid & (current_gen == gen_active) & ~flushing & ~abandon_current;
+
+  // ABANDONED SECTOR
+  // A first beat inside a sector abandons it. A queued one is simply overwritten by the next descriptor. A running
+  // one stops issuing and is cleared like an abort once the previous sector's last words are written, so that none
+  // of its words can land on top of the next sector's ingest. It never signals align_done.
+  always_ff @(posedge clk) begin
+    if (clear | soft_clear) begin
+      abandon_current <= 1'b0;
+    end else if (sector_abandon & (queue_valid ? front_done : current_valid)) begin
+      abandon_current <= 1'b1;
+    end
+  end
+
+  assign soft_clear = abandon_current & ~drain_valid;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -154,7 +173,7 @@ module rsb_realign #(
         queue_switch_count <= queue_switch_count + 3'd1;
       end
 
-      if (front_done) begin
+      if (front_done | soft_clear) begin
         current_valid <= queue_valid;
         current_pair <= queue_pair;
         current_offset <= queue_offset;
@@ -167,14 +186,14 @@ module rsb_realign #(
           current_switch_count <= queue_switch_count + 3'd1;
         end
         queue_valid <= 1'b0;
-        drain_valid <= 1'b1;
+        drain_valid <= front_done;
         drain_gen <= current_gen;
       end else if (last_write) begin
         drain_valid <= 1'b0;
       end
 
       if (sector_valid) begin
-        if (~current_valid | (front_done & ~queue_valid)) begin
+        if (~current_valid | ((front_done | soft_clear) & ~queue_valid)) begin
           current_valid <= 1'b1;
           current_pair <= sector_pair;
           current_offset <= sector_offset;
@@ -494,7 +513,7 @@ module rsb_realign #(
   // FRONT END COUNTERS
   // Every counter of the front end starts again when the last word of a sector issues.
   always_ff @(posedge clk) begin
-    if (clear | front_done) begin
+    if (pipe_clear | front_done) begin
       read_word <= 13'd0;
       read_bank <= 2'd0;
       read_addr <= 11'd0;
@@ -582,7 +601,7 @@ module rsb_realign #(
     .TAPS (TAPS)
   ) u_filter (
     .clk              (clk),
-    .reset            (clear),
+    .reset            (pipe_clear),
     .scan_en          (scan_en),
     .coeff_active     (coeff_active),
     .in_valid         (issue_go),
@@ -612,7 +631,7 @@ module rsb_realign #(
   end
 
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (pipe_clear) begin
       out_write_pointer <= 4'd0;
       out_read_pointer <= 4'd0;
       out_count <= 4'd0;

@@ -176,8 +176,8 @@ module rsb_slot_manager (
   assign bist_refuse = bist_request_q && !bist_ok;
 
   // SECTORS IN REALIGN
-  // Realign also finishes an abandoned sector and reports it, so every sector is kept in allocation order with an
-  // abandoned flag, and the align_done of an abandoned one neither lands nor counts.
+  // Every sector is kept in allocation order with an abandoned flag. Realign drops an abandoned sector without an
+  // align_done, so the queue steps over it once it reaches the head.
   logic [1:0] sector_head;
   logic [1:0] sector_tail;
   logic [3:0] sector_abandoned;
@@ -185,12 +185,14 @@ module rsb_slot_manager (
   logic       allocating;
   logic       abandoning;
   logic       completing;
+  logic       skipping;
   logic       landing;
 
   assign allocating = alloc_req && !bist_busy && !bist_running;
   assign abandoning = allocating && alloc_abandon;
   assign completing = align_done && !bist_busy && !bist_running;
   assign landing = completing && !sector_abandoned[sector_head];
+  assign skipping = !completing && sector_abandoned[sector_head] && (sector_head != sector_tail);
 
   always_ff @(posedge clk) begin
     if (reset_q || bist_accept) begin
@@ -208,7 +210,7 @@ module rsb_slot_manager (
         sector_tail <= sector_tail + 2'd1;
         latest_sector[alloc_pair] <= sector_tail;
       end
-      if (completing) begin
+      if (completing || skipping) begin
         sector_head <= sector_head + 2'd1;
       end
     end

@@ -80,6 +80,7 @@ module realign_unit_top #(
     .coeff_active      (coeff_active),
     .gen_active        (gen_active),
     .sector_valid      (sector_valid),
+    .sector_abandon    (1'b0),
     .sector_pair       (sector_pair),
     .sector_offset     (sector_offset),
     .sector_seq        (sector_seq),
