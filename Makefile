@@ -1,10 +1,12 @@
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON    ?= python3
 OPENROAD  ?= openroad
+YOSYS     ?= yosys
 NUM_CORES ?= 8
 
-BUILD    = build/flow
+BUILD   ?= build/flow
 REPORTS  = $(BUILD)/reports
+STAMPS   = $(BUILD)/stamps
 ORFS_DIR = $(BUILD)/orfs
 SIGNOFF_CONFIG ?= signoff/rsb.toml
 
@@ -23,82 +25,132 @@ SHELL = /bin/bash
 STAGE = FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) REPORTS_DIR=$(REPORTS) $(OPENROAD) -no_init -exit
 SETUP = flow/setup.tcl
 
-.PHONY: all synth synth-count floorplan place reports check-floorplan test-flow ci clean-flow
+# STAGE STAMPS
+# A stage runs when its output is missing or when the hash of its inputs and settings differs from the stamp that
+# its last good run left. File dates never decide, since a fresh checkout or a restored build folder gives new ones.
+# The inputs are the rule's prerequisites, which include the stamp of the stage before, so a change runs on down.
+TOOLS := $(shell $(YOSYS) -V 2>&1; $(OPENROAD) -version 2>&1) $(FLOW_HOME)
+key    = { cat $(filter-out FORCE,$^); echo '$(TOOLS) $(1)'; } | sha256sum | cut -d ' ' -f 1
+fresh  = test -f $(1) && test "$$($(call key,$(2)))" = "$$(cat $@ 2>/dev/null)"
+seal   = $(call key,$(1)) > $@
+
+.PHONY: all synth synth-count floorplan place reports check-place check-floorplan test-floorplan-check \
+        test-flow-faults model-test fourstate unit-test bench-signoff early-signoff ci clean-flow FORCE
 all: place
 
-# SYNTHESIS
-synth: $(BUILD)/1_synth.v
+$(STAMPS) $(REPORTS) $(BUILD)/logs:
+	mkdir -p $@
 
-$(BUILD)/1_synth.v: $(RTL_FILES) flow/config.mk constraints/rsb_func.sdc constraints/rsb_common.tcl
-	$(ORFS) $(ORFS_RESULTS)/base/1_2_yosys.v
-	mkdir -p $(REPORTS)
-	cp $(ORFS_RESULTS)/base/1_2_yosys.v $@
-	cp $(ORFS_DIR)/reports/asap7/rsb/base/synth_stat.txt $(REPORTS)/synth_stat.txt
+# SYNTHESIS
+# ORFS decides by dates inside its own folder, so its results go first whenever the inputs changed.
+SYNTH_SETTINGS = $(DONT_USE)
+synth: $(STAMPS)/synth
+
+$(STAMPS)/synth: $(RTL_FILES) flow/config.mk constraints/rsb_func.sdc constraints/rsb_common.tcl FORCE | $(STAMPS) $(REPORTS)
+	@$(call fresh,$(BUILD)/1_synth.v,$(SYNTH_SETTINGS)) && echo "synth: inputs unchanged" || { \
+	  rm -f $@ && rm -rf $(ORFS_DIR)/{results,objects,logs,reports}/asap7/rsb/base && \
+	  $(ORFS) $(ORFS_RESULTS)/base/1_2_yosys.v && \
+	  cp $(ORFS_RESULTS)/base/1_2_yosys.v $(BUILD)/1_synth.v && \
+	  cp $(ORFS_DIR)/reports/asap7/rsb/base/synth_stat.txt $(REPORTS)/synth_stat.txt && \
+	  $(call seal,$(SYNTH_SETTINGS)); }
 
 # Cells by unit come from a second synthesis that keeps every module, since the flat netlist loses the hierarchy.
-synth-count: $(REPORTS)/cells_by_unit.txt
+synth-count: $(STAMPS)/synth-count
 
-$(REPORTS)/cells_by_unit.txt: $(RTL_FILES) flow/config.mk flow/cells_by_unit.py
-	$(ORFS) FLOW_VARIANT=hier SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 $(ORFS_RESULTS)/hier/1_2_yosys.v
-	mkdir -p $(REPORTS)
-	$(PYTHON) flow/cells_by_unit.py $(ORFS_DIR)/reports/asap7/rsb/hier/synth_stat.txt > $@
-	cat $@
+$(STAMPS)/synth-count: $(RTL_FILES) flow/config.mk flow/cells_by_unit.py FORCE | $(STAMPS) $(REPORTS)
+	@$(call fresh,$(REPORTS)/cells_by_unit.txt,$(SYNTH_SETTINGS)) && echo "synth-count: inputs unchanged" || { \
+	  rm -f $@ && rm -rf $(ORFS_DIR)/{results,objects,logs,reports}/asap7/rsb/hier && \
+	  $(ORFS) FLOW_VARIANT=hier SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 $(ORFS_RESULTS)/hier/1_2_yosys.v && \
+	  $(PYTHON) flow/cells_by_unit.py $(ORFS_DIR)/reports/asap7/rsb/hier/synth_stat.txt > $(REPORTS)/cells_by_unit.txt && \
+	  $(call seal,$(SYNTH_SETTINGS)); }
+	cat $(REPORTS)/cells_by_unit.txt
 
 # FLOORPLAN
-floorplan: $(BUILD)/2_floorplan.odb
+# $(call openroad_stage,SCRIPT,IN,OUT,LOG,SETTINGS): one OpenROAD session, run when its stamp is stale
+define openroad_stage
+@$(call fresh,$(3),$(5)) && echo "$(notdir $(3)): inputs unchanged" || { \
+	  rm -f $@ && IN=$(2) OUT=$(3) $(5) $(STAGE) $(1) 2>&1 | tee $(BUILD)/logs/$(4).log && \
+	  $(call seal,$(5)); }
+endef
 
-$(BUILD)/2_1_outline.odb: $(BUILD)/1_synth.v flow/floorplan.tcl $(SETUP)
-	@mkdir -p $(BUILD)/logs $(REPORTS)
-	IN=$< OUT=$@ $(STAGE) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/2_1_outline.log
+UTILIZATION_SETTINGS = $(if $(CORE_UTILIZATION),CORE_UTILIZATION=$(CORE_UTILIZATION))
+floorplan: $(STAMPS)/pdn
 
-$(BUILD)/2_2_macros.odb: $(BUILD)/2_1_outline.odb flow/macros.tcl $(SETUP)
-	@mkdir -p $(BUILD)/logs $(REPORTS)
-	IN=$< OUT=$@ $(STAGE) flow/macros.tcl 2>&1 | tee $(BUILD)/logs/2_2_macros.log
+$(STAMPS)/outline: $(STAMPS)/synth flow/floorplan.tcl $(SETUP) FORCE | $(BUILD)/logs
+	$(call openroad_stage,flow/floorplan.tcl,$(BUILD)/1_synth.v,$(BUILD)/2_1_outline.odb,2_1_outline,$(UTILIZATION_SETTINGS))
 
-$(BUILD)/2_3_pins.odb: $(BUILD)/2_2_macros.odb flow/pins.tcl $(SETUP)
-	@mkdir -p $(BUILD)/logs $(REPORTS)
-	IN=$< OUT=$@ $(STAGE) flow/pins.tcl 2>&1 | tee $(BUILD)/logs/2_3_pins.log
+$(STAMPS)/macros: $(STAMPS)/outline flow/macros.tcl $(SETUP) FORCE | $(BUILD)/logs
+	$(call openroad_stage,flow/macros.tcl,$(BUILD)/2_1_outline.odb,$(BUILD)/2_2_macros.odb,2_2_macros)
 
-$(BUILD)/2_4_scan.odb: $(BUILD)/2_3_pins.odb flow/scan_swap.tcl $(SETUP)
-	@mkdir -p $(BUILD)/logs $(REPORTS)
-	IN=$< OUT=$@ $(STAGE) flow/scan_swap.tcl 2>&1 | tee $(BUILD)/logs/2_4_scan.log
+$(STAMPS)/pins: $(STAMPS)/macros flow/pins.tcl $(SETUP) FORCE | $(BUILD)/logs
+	$(call openroad_stage,flow/pins.tcl,$(BUILD)/2_2_macros.odb,$(BUILD)/2_3_pins.odb,2_3_pins)
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/2_4_scan.odb flow/pdn.tcl $(SETUP)
-	@mkdir -p $(BUILD)/logs $(REPORTS)
-	IN=$< OUT=$@ $(STAGE) flow/pdn.tcl 2>&1 | tee $(BUILD)/logs/2_5_pdn.log
+$(STAMPS)/scan: $(STAMPS)/pins flow/scan_swap.tcl $(SETUP) FORCE | $(BUILD)/logs
+	$(call openroad_stage,flow/scan_swap.tcl,$(BUILD)/2_3_pins.odb,$(BUILD)/2_4_scan.odb,2_4_scan)
+
+$(STAMPS)/pdn: $(STAMPS)/scan flow/pdn.tcl $(SETUP) FORCE | $(BUILD)/logs
+	$(call openroad_stage,flow/pdn.tcl,$(BUILD)/2_4_scan.odb,$(BUILD)/2_floorplan.odb,2_5_pdn)
 
 # PLACEMENT
-place: $(BUILD)/3_place.odb reports
+place: $(STAMPS)/place check-place reports
 
-$(BUILD)/3_place.def: $(BUILD)/3_place.odb
+$(STAMPS)/place: $(STAMPS)/pdn flow/place.tcl $(SETUP) constraints/rsb_func.sdc constraints/rsb_common.tcl FORCE | $(BUILD)/logs
+	$(call openroad_stage,flow/place.tcl,$(BUILD)/2_floorplan.odb,$(BUILD)/3_place.odb,3_place)
 
-$(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb flow/place.tcl $(SETUP) $(SDC_FILES)
-	@mkdir -p $(BUILD)/logs $(REPORTS)
-	IN=$< OUT=$@ $(STAGE) flow/place.tcl 2>&1 | tee $(BUILD)/logs/3_place.log
+# Later stages that name the database as a file reach it through its stamp.
+$(BUILD)/3_place.odb $(BUILD)/3_place.def: $(STAMPS)/place ;
 
-# Placed timing and constraint checks, one session a mode
+# Legal cells and macros, and every supply pin on a connected grid
+check-place: $(STAMPS)/check-place
+
+$(STAMPS)/check-place: $(STAMPS)/place flow/check_place.tcl $(SETUP) FORCE | $(BUILD)/logs
+	$(call openroad_stage,flow/check_place.tcl,$(BUILD)/3_place.odb,$(REPORTS)/check_place.txt,3_check_place)
+
+# Placed timing and constraint checks, one session a mode. A report fails on a constraint that matches nothing and
+# on an unconstrained endpoint.
 MODES = func bist shift capture
-reports: $(foreach mode,$(MODES),$(REPORTS)/place_$(mode).rpt)
+reports: $(foreach mode,$(MODES),$(STAMPS)/report-$(mode))
 
-$(REPORTS)/place_%.rpt: $(BUILD)/3_place.odb flow/report.tcl $(SETUP) $(SDC_FILES)
-	@mkdir -p $(BUILD)/logs $(REPORTS)
-	IN=$< MODE=$* OUT=$@ $(STAGE) flow/report.tcl 2>&1 | tee $(BUILD)/logs/3_report_$*.log
+$(STAMPS)/report-%: $(STAMPS)/place flow/report.tcl $(SETUP) constraints/rsb_%.sdc constraints/rsb_common.tcl FORCE | $(BUILD)/logs
+	$(call openroad_stage,flow/report.tcl,$(BUILD)/3_place.odb,$(REPORTS)/place_$*.rpt,3_report_$*,MODE=$*)
 
 # CHECKS
-check-floorplan: $(BUILD)/3_place.def
+check-floorplan: $(STAMPS)/place
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/3_place.def --outline $(REPORTS)/outline.txt --settings flow/place.tcl
 
-test-flow:
-	$(PYTHON) tests/flow/test_check_floorplan.py
+test-floorplan-check:
+	$(PYTHON) -m pytest -q tests/flow/test_check_floorplan.py
 
-# CI: the bench, the flow through global placement with its checks, the early sign-off run and the floorplan check.
-# Each stage fails on its own fault: a constraint that matches nothing or an unconstrained endpoint (report.tcl), an
-# illegal macro (macros.tcl, check_placement), an unconnected supply (pdn.tcl, place.tcl).
-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(NUM_CORES)
-	$(MAKE) place
+# Each flow check shown failing once on a planted fault in the placed database or in a copy of the constraints
+test-flow-faults: $(STAMPS)/place
+	FLOW_BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) $(PYTHON) -m pytest -q tests/flow/test_flow_faults.py
+
+model-test:
+	$(PYTHON) -m pytest -q model/test_model.py
+
+# No control output unknown after reset, in Icarus; the same run without resets must fail
+fourstate:
+	BUILD=$(BUILD) tests/fourstate/run.sh
+
+UNITS = $(notdir $(wildcard tests/unit/*))
+unit-test: $(addprefix unit-,$(UNITS))
+
+# Verilator makes only the last folder of its -Mdir, so the unit's own folder is made first.
+unit-%:
+	mkdir -p $(BUILD)/unit/$*
+	$(MAKE) --no-print-directory -C tests/unit/$* test BUILD=$(abspath $(BUILD))/unit/$*
+
+bench-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_bench -j $(NUM_CORES)
+
+early-signoff: $(STAMPS)/place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.odb --out $(BUILD)/signoff_early -j $(NUM_CORES)
-	$(MAKE) check-floorplan test-flow
+
+# CI
+# Run with make -k, so that one failing step still lets the independent ones run and report.
+ci: model-test unit-test fourstate bench-signoff place early-signoff check-floorplan test-floorplan-check
 
 clean-flow:
 	rm -rf $(BUILD)
+
+FORCE:

@@ -13,9 +13,12 @@ set_case_analysis 0 [get_ports test_mode]
 # Functional mode: scan_en low, so the flops take D and the SRAM chip enables follow their requests.
 set_case_analysis 0 [get_ports scan_en]
 
-# BIST mode: the sequencer's run register (bist_active in rsb_bist) holds every bank port on the BIST requests, so
-# only BIST paths reach the macros. DFFHQN and its SDFH twin have only QN, which carries the inverse of the register.
-set_case_analysis 0 [get_pins {u_bist.bist_active*/QN}]
+# BIST mode: the sequencer's run register holds every bank port on the BIST requests, so only BIST paths reach the
+# macros. Each bank port keeps a registered copy (bist_active_q) that steers its macro inputs, and synthesis merges
+# bist_active with bist_running in rsb_bist, which behave alike. DFFHQN and its SDFH twin have only QN, which carries
+# the inverse of the register.
+set_case_analysis 0 [get_pins {u_bist.bist_running*/QN}]
+set_case_analysis 0 [get_pins {u_bank_s*_b*.bist_active_q*/QN u_tbank_p*.bist_active_q*/QN}]
 
 source constraints/rsb_common.tcl
 

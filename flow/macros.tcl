@@ -95,21 +95,7 @@ set centre [expr {($core_llx + $core_urx) / 2.0}]
 place $timing(0) [site_down [expr {$centre - $ring_channel / 2.0 - $timing_width}]] [flipped_y $timing(0) $core_ury] R180
 place $timing(1) [site_up [expr {$centre + $ring_channel / 2.0}]] [flipped_y $timing(1) $core_ury] MX
 
-# No two macros may overlap, and every one lies inside the core.
-set macros [concat [lmap {key inst} [array get sample] {set inst}] [lmap {key inst} [array get timing] {set inst}]]
-set boxes {}
-foreach inst $macros {
-  set box [$inst getBBox]
-  if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
-    error "[$inst getName] lies outside the core"
-  }
-  foreach other $boxes {
-    if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
-      error "[$inst getName] overlaps another macro"
-    }
-  }
-  lappend boxes $box
-}
+check_macros
 
 # KEEP-OUTS
 # A halo of four rows and twenty sites around each macro keeps cells off the pin edges.
@@ -132,6 +118,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
   -halo_width_x $halo -halo_width_y $halo
 
 set report [open $::env(REPORTS_DIR)/macros.txt w]
+set macros [concat [lmap {key inst} [array get sample] {set inst}] [lmap {key inst} [array get timing] {set inst}]]
 foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros] {
   set box [$inst getBBox]
   puts $report [format "%-32s %-5s %9.3f %9.3f" [$inst getName] [$inst getOrient] [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]]

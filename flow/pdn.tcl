@@ -50,9 +50,7 @@ add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
 
 # CHECK
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
+# check_power_grid runs once the cells are placed (check_place.tcl), where it also sees each cell on its rails.
 check_supplies
 
 write_stage

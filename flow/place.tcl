@@ -30,10 +30,9 @@ estimate_parasitics -placement
 repair_design
 
 # LEGALIZATION
+# Legality and supplies are checked in a session of their own (check_place.tcl).
 detailed_placement
-check_placement -verbose
 global_connect
-check_supplies
 
 write_stage
 write_def [file rootname $::env(OUT)].def

@@ -5,10 +5,11 @@ set mode $::env(MODE)
 
 # CONSTRAINTS
 # A constraint that matches nothing only warns in OpenSTA, so any warning while the SDC is read fails the stage.
-tee -variable sdc_log -quiet [list read_sdc constraints/rsb_$mode.sdc]
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/rsb_$mode.sdc"}]
+tee -variable sdc_log -quiet [list read_sdc $sdc]
 if {[regexp -line {^.*(WARNING|Warning|ERROR|Error).*$} $sdc_log line]} {
   puts $sdc_log
-  error "constraints/rsb_$mode.sdc: $line"
+  error "$sdc: $line"
 }
 estimate_parasitics -placement
 

@@ -53,3 +53,30 @@ proc check_supplies {} {
     error "$unconnected supply pins are unconnected"
   }
 }
+
+# Every macro is placed and locked inside the core, apart from every other macro.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {LOCKED FIRM COVER}} {
+      error "macro $name is [$inst getPlacementStatus], not fixed"
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+      error "macro $name lies outside the core"
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        error "macro $name overlaps $other"
+      }
+    }
+    lappend boxes $name $box
+  }
+  return [expr {[llength $boxes] / 2}]
+}

@@ -25,6 +25,16 @@ sdc = ["constraints/rsb_shift.sdc"]
 name = "capture"
 sdc = ["constraints/rsb_capture.sdc"]
 
+# PORTS
+
+# The locked scan entry covers shift and capture. In the functional modes the test_mode gates hold scan_in and
+# scan_out still, but the ports stay wired, so they get the same driver and load there too.
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func", "bist"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
 # MACROS
 
 [[macro]]
