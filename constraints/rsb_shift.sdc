@@ -33,6 +33,12 @@ set_input_delay -clock scan_clk_1 -min 0 [get_ports {ring_rst_n ring_in_valid ri
 set_output_delay -clock scan_clk_1 -max 4500 [get_ports {ring_out_valid ring_out_frame[*]}]
 set_output_delay -clock scan_clk_1 -min 0 [get_ports {ring_out_valid ring_out_frame[*]}]
 
+# The ring inputs feed only the functional D pins of scan flops. In shift scan_en is held at 1, every flop is an SDFH
+# whose SE the scan stage ties to scan_en, so D is not sampled and these paths carry no data. Their setup check is
+# removed in this mode alone; the hold check stays, and the 4.5 ns budget still binds in func, bist and capture.
+set_false_path -setup -from [get_ports {ring_in_valid ring_in_frame[*] ring_node_id[*]}] \
+  -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
+
 # RESET
 # core_rst_n is asynchronous and enters only the reset synchronizer. Its wire is bounded to one core period and has no
 # hold relation to the shift clocks.

@@ -2,11 +2,13 @@ Runs
 ====
 
 Each row is a run that decided something. Slack is at SS with ideal clocks before the clock tree, in picoseconds.
+The commit is that of the RTL; cell area is after synthesis for synthesis runs and after placement otherwise.
 
 =====================  ===========  ==============  ==========  ===================  =================  ==========  ==========  ===============  ================
 run                    commit       stage reached   TAPS        func WNS / TNS       bist WNS / TNS     hold WNS    overflow    DRC              cell area (um2)
 =====================  ===========  ==============  ==========  ===================  =================  ==========  ==========  ===============  ================
 synth_taps (TAPS 8)    854d284      synthesis       8           n/a                  n/a                n/a         n/a         n/a              8,092
 synth_taps (TAPS 6)    854d284      synthesis       6           n/a                  n/a                n/a         n/a         n/a              6,891
-place_trial            e90e1a0      placement       6           -25.4 / -53.0        -0.3 / -0.3        +22.9       not routed  not routed       7,373
+place_trial            e90e1a0      placement       6           -25.4 / -53.0        -0.3 / -0.3        +22.9       not routed  not routed       8,026
+place_second           2d38d63      placement       6           +6.4 / 0             +6.4 / 0           +23.1       not routed  not routed       8,110
 =====================  ===========  ==============  ==========  ===================  =================  ==========  ==========  ===============  ================
