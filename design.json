@@ -66,7 +66,8 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=bist",
-      "+test=parity"
+      "+test=parity",
+      "+test=abandon"
     ]
   },
   "spec": "doc/plan.rst",

@@ -223,7 +223,9 @@ Control and command fields:
 
 - parity_inject inverts parity bit 36 of every A word written while it is set, so detector path 0 counts errors
   when that record is read.
-- clear_counters clears REFUSED_COUNT, the parity counts and addresses, and the access counts.
+- clear_counters clears REFUSED_COUNT, the parity counts and addresses, and the access counts. Once the head of a
+  held record is loaded, no macro is accessed while no sector is filling or being aligned, no iteration runs and
+  BIST is idle, so a clear made then leaves every access count at 0.
 - The bits of one COMMAND write act together. A write with commit set while coeff_load_pending = 1 is answered with
   nack retry and none of its bits act.
 
@@ -239,7 +241,8 @@ coefficients for loading (coeff_load_pending = 1). The staged set is copied to t
 which no sector that took the old generation is filling, queued or being aligned. Then coeff_load_pending clears.
 Every sector whose first beat is taken after the commit uses the new offset and set, and every earlier sector the
 old ones. While coeff_load_pending = 1, writes to COEFF_STAGED_m and commits are answered with nack retry, and
-writes to OFFSET_STAGED are accepted.
+writes to OFFSET_STAGED are accepted. A commit made while no sector of the old generation is in the block is
+loaded within 16 core cycles, so a STATUS read sent after its response shows coeff_load_pending = 0.
 
 BIST
 ----
@@ -254,9 +257,10 @@ is held, a command response is owed, an iteration runs, or BIST runs. Otherwise 
   comparator flags it,
 - sets BIST_FAIL, bist_pass and bist_done at the end.
 
-The end of a run is seen at the ports as cmd_ready rising. A beat with ing_first sampled at the first edge at
-which cmd_ready is sampled high again, or later, starts a sector. The outcome for one sampled at the edge before
-is free. Every record is lost, so a hold is refused until a new sector lands.
+The end of a run is seen at the ports as cmd_ready rising. Once cmd_ready is sampled low after an accepted start,
+it stays low until the run ends, so a command presented in between waits for the end. A beat with ing_first
+sampled at the first edge at which cmd_ready is sampled high again, or later, starts a sector. The outcome for one
+sampled at the edge before is free. Every record is lost, so a hold is refused until a new sector lands.
 
 Where requests meet
 ===================
@@ -331,10 +335,11 @@ ring_*              frames forwarded as usual. Requests for this node get   serv
                     its own response.
 ==================  ======================================================  ==============================================
 
-det_last, det_data, cmd_rsp_error and land_pair carry meaning only with their valid. After the reset every core
-register and pair state is at its reset value. The ring node sees the core's reset
-through a two-flop synchronizer, about two to three ring cycles after core edge r + 1 and after core edge s + 1. A
-request arriving in either window gets nack 2 or is served, and the order is free.
+det_last, det_data, cmd_rsp_error and land_pair carry meaning only with their valid. Even so, land_pair, det_last
+and cmd_rsp_error are sampled 0 at edges r + 4 to s + 4. After the reset every core register and pair state is at
+its reset value. The ring node sees the core's reset through a two-flop synchronizer, about two to three ring
+cycles after core edge r + 1 and after core edge s + 1. A request arriving in either window gets nack 2 or is
+served, and the order is free.
 
 Ring reset alone
 ----------------

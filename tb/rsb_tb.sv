@@ -684,12 +684,22 @@ module rsb_tb;
   bit   pair_has_data [2];
   bit   pair_held [2];
   int   pair_sector [2];
+  int   pair_latest [2];                    // allocation number of the latest sector allocated to the pair
   int   prev_pair = 1;
   bit   in_sector = 1'b0;
   int   sector_beats = 0;
   int   flight_sector [$];
   int   flight_pair   [$];
   int   flight_last   [$];
+  int   flight_number [$];
+  int   allocations = 0;
+  int   alloc_edge = -1;                    // edge, sector and pair of the latest allocation
+  int   alloc_sector = -1;
+  int   alloc_pair = -1;
+  int   land_edge = -1;                     // edge of the latest land_valid
+  bit   bist_watch = 1'b0;                  // an accepted BIST start is on its way to the core
+  bit   bist_watch_low = 1'b0;
+  int   bist_fall_edge = 0;
   bit   late_reported = 1'b0;
   bit   model_ingest_enable = 1'b1;
   bit   model_bist = 1'b0;
@@ -752,12 +762,16 @@ module rsb_tb;
       pair_aligning[p] = 0;
       pair_has_data[p] = 1'b0;
       pair_held[p] = 1'b0;
+      pair_latest[p] = -1;
     end
     prev_pair = 1;
     in_sector = 1'b0;
     flight_sector.delete();
     flight_pair.delete();
     flight_last.delete();
+    flight_number.delete();
+    bist_watch = 1'b0;
+    bist_watch_low = 1'b0;
     late_reported = 1'b0;
     model_ingest_enable = 1'b1;
     model_bist = 1'b0;
@@ -782,19 +796,21 @@ module rsb_tb;
       pair_filling[p] = 1'b0;
       pair_aligning[p] = 0;
       pair_has_data[p] = 1'b0;
+      pair_latest[p] = -1;
     end
     prev_pair = 1;
     in_sector = 1'b0;
     flight_sector.delete();
     flight_pair.delete();
     flight_last.delete();
+    flight_number.delete();
     model_bist = 1'b1;
     bist_ack_edge = ack_edge;
   endtask
 
   function automatic bit predict_error(input int op, input int p);
     case (op)
-      OP_HOLD: return !(pair_aligning[p] == 0 && pair_has_data[p] && !pair_filling[p] && !pair_held[1 - p]);
+      OP_HOLD: return !(pair_aligning[p] == 0 && pair_has_data[p] && !pair_filling[p] && !pair_held[0] && !pair_held[1]);
       OP_REDETECT: return !(pair_held[p] && !(iter_running && iter_queued));
       OP_RELEASE: return !(pair_held[p] && !iter_running && !iter_queued);
       default: return 1'b1;
@@ -838,11 +854,26 @@ module rsb_tb;
       if (cmd_rsp_valid !== 1'b0) fail("cmd_rsp_valid is high while the core is in reset");
       if (land_valid !== 1'b0) fail("land_valid is high while the core is in reset");
     end
+    if (e >= 6 && core_in_reset(e - 1)) begin
+      if (land_pair !== 1'b0) fail("land_pair is not 0 while the core is in reset");
+      if (det_last !== 1'b0) fail("det_last is not 0 while the core is in reset");
+      if (cmd_rsp_error !== 1'b0) fail("cmd_rsp_error is not 0 while the core is in reset");
+    end
 
     if (core_in_reset(e)) begin
       model_reset();
       prev_det_valid = 1'b0;
     end else begin
+
+      // once cmd_ready falls for an accepted BIST start, it stays low until the run ends
+      if (bist_watch && !bist_watch_low && cmd_ready === 1'b0) begin
+        bist_watch_low = 1'b1;
+        bist_fall_edge = e;
+      end else if (bist_watch_low && cmd_ready === 1'b1) begin
+        if (e - bist_fall_edge < BIST_MIN_CYCLES) fail($sformatf("cmd_ready rose again %0d cycles after it fell for a BIST start", e - bist_fall_edge));
+        bist_watch = 1'b0;
+        bist_watch_low = 1'b0;
+      end
 
       // end of BIST as the command port shows it
       if (model_bist && cmd_ready === 1'b1) begin
@@ -898,11 +929,15 @@ module rsb_tb;
           measured = e - flight_last[0];
           if (measured > worst_align) worst_align = measured;
           pair_aligning[p]--;
-          pair_has_data[p] = 1'b1;
-          pair_sector[p] = flight_sector[0];
+          if (flight_number[0] == pair_latest[p]) begin
+            pair_has_data[p] = 1'b1;
+            pair_sector[p] = flight_sector[0];
+          end
+          land_edge = e;
           void'(flight_sector.pop_front());
           void'(flight_pair.pop_front());
           void'(flight_last.pop_front());
+          void'(flight_number.pop_front());
           land_count++;
           late_reported = 1'b0;
         end
@@ -968,10 +1003,10 @@ module rsb_tb;
       if (cmd_valid === 1'b1 && cmd_ready === 1'b1) begin
         op = int'(cmd_op);
         p = int'(cmd_pair);
+        if (model_bist || bist_watch_low) fail($sformatf("%s of pair %0d accepted while BIST runs", op_name(op), p));
         expected_error = predict_error(op, p);
         ambiguous = ((op == OP_REDETECT || op == OP_RELEASE) && last_taken)
-                 || (op == OP_HOLD && last_beat_now && flight_pair[flight_pair.size() - 1] == p)
-                 || (op == OP_HOLD && pair_held[p]);
+                 || (op == OP_HOLD && last_beat_now && flight_pair[flight_pair.size() - 1] == p);
         if (!expected_error) begin
           case (op)
             OP_HOLD: pair_held[p] = 1'b1;
@@ -1009,15 +1044,23 @@ module rsb_tb;
             void'(flight_sector.pop_back());
             void'(flight_pair.pop_back());
             void'(flight_last.pop_back());
+            void'(flight_number.pop_back());
           end
           p = 1 - prev_pair;
           if (pair_held[p]) p = prev_pair;
           prev_pair = p;
           pair_filling[p] = 1'b1;
           pair_aligning[p]++;
+          pair_has_data[p] = 1'b0;
+          pair_latest[p] = allocations;
           flight_sector.push_back(drv_tag_sector);
           flight_pair.push_back(p);
           flight_last.push_back(-1);
+          flight_number.push_back(allocations);
+          allocations++;
+          alloc_edge = e;
+          alloc_sector = drv_tag_sector;
+          alloc_pair = p;
           in_sector = 1'b1;
           sector_beats = 1;
         end else if (in_sector) begin
@@ -1207,6 +1250,14 @@ module rsb_tb;
     return 32'(offset);
   endfunction
 
+  // with no sector of the old set in the block, the load follows the commit at once
+  task automatic check_load_done(input string what);
+    logic [31:0] value;
+    ring_read(REG_STATUS, value);
+    if (value[0] !== 1'b0) fail($sformatf("%s: STATUS.coeff_load_pending is still 1 at the first read after the commit", what));
+    ring_expect(1, REG_COEFF_STAGED, staged_word[0], RING_ACK, {what, ": coefficient staging after the load"});
+  endtask
+
   // stages and commits the offset and coefficients of sector s unless the next sector would use them already
   task automatic program_config(input int s);
     bit same;
@@ -1226,6 +1277,7 @@ module rsb_tb;
     ring_write(REG_COMMAND, COMMAND_COMMIT);
     committed_offset = staged_offset;
     for (int m = 0; m < 4 * taps; m++) committed_word[m] = staged_word[m];
+    if (ingest_idle() && flight_sector.size() == 0) check_load_done("commit with ingest idle");
   endtask
 
   // RESETS AND START
@@ -1294,6 +1346,11 @@ module rsb_tb;
     hold_and_redetect(1, "workload hold of pair 1");
     wait_iteration_end();
 
+    // no macro is accessed once the traffic has stopped, so a clear leaves every count at 0
+    wait_cycles(20);
+    ring_write(REG_COMMAND, COMMAND_CLEAR);
+    for (int m = 0; m < 14; m++) check_register(REG_ACCESS_COUNT + 8'(m), 32'h0, $sformatf("ACCESS_COUNT_%0d cleared with the block quiet", m));
+
     if (worst_align < 0 || worst_iteration < 0 || worst_first_sample < 0) fail("a throughput figure was never measured");
     $display("FIGURE align_cycles %0d", worst_align);
     $display("FIGURE iteration_cycles %0d", worst_iteration);
@@ -1329,6 +1386,7 @@ module rsb_tb;
     // redetect right after the hold completes, then a queued one, under random back-pressure
     wait_lands(1);
     hold_and_redetect(0, "hold and redetect");
+    command(OP_HOLD, 0, 1'b1, "hold of a pair already held");
     det_ready_percent = random_range(50, 90);
     queue_sector(s[1], -1, gap);
     while (iter_beat < 500) @(posedge core_clk);
@@ -1510,6 +1568,45 @@ module rsb_tb;
     wait_iteration_end();
     command(OP_RELEASE, 0, 1'b0, "release of the old zone's sector");
     hold_and_redetect(1, "hold of the new zone's sector");
+    wait_iteration_end();
+    command(OP_RELEASE, 1, 1'b0, "release of the new zone's sector");
+    commit_order();
+  endtask
+
+  // COMMIT ORDER
+  // Called with every pair free and ingest idle. The set staged when the commit was sent is loaded, and writes
+  // sent right after the commit's response only stage the next set, so the first sector must use the first set.
+  task automatic commit_order();
+    int set_one;
+    int set_two;
+    int pair;
+    set_one = plain_sector("set_one", -23);
+    random_coeff(set_one);
+    make_expect(set_one);
+    set_two = sector_like(set_one, "set_two");
+    sec_offset[set_two] = 41;
+    for (int i = 0; i < 16 * taps; i += 3) sec_coeff[set_two][i] = 8'(random_range(-40, 40));
+    make_expect(set_two);
+    program_config(set_one);
+    for (int m = 0; m < 4 * taps; m++) begin
+      if (coeff_word(set_two, m) != staged_word[m]) begin
+        ring_write(REG_COEFF_STAGED + 8'(m), coeff_word(set_two, m));
+        staged_word[m] = coeff_word(set_two, m);
+      end
+    end
+    ring_write(REG_OFFSET_STAGED, offset_word(sec_offset[set_two]));
+    staged_offset = sec_offset[set_two];
+    check_register(REG_OFFSET_COMMITTED, offset_word(sec_offset[set_one]), "offset committed before the later staging");
+    queue_sector(set_one, -1, 0);
+    wait_lands(land_count + 1);
+    pair = alloc_pair;
+    hold_and_redetect(pair, "hold of the sector of the first set");
+    wait_iteration_end();
+    command(OP_RELEASE, pair, 1'b0, "release of the first set's sector");
+    program_config(set_two);
+    queue_sector(set_two, -1, 0);
+    wait_lands(land_count + 1);
+    hold_and_redetect(alloc_pair, "hold of the sector of the second set");
     wait_iteration_end();
   endtask
 
@@ -1794,9 +1891,18 @@ module rsb_tb;
   endtask
 
   // TEST: BIST
-  task automatic bist_start_accepted(input string what);
+  // op and pair give a command that is presented as soon as cmd_ready falls and must wait for the end of the run
+  task automatic bist_start_accepted(input string what, input int op, input int pair);
     logic [31:0] value;
     int ack_edge;
+    bist_watch_low = 1'b0;
+    bist_watch = 1'b1;
+    fork
+      begin
+        while (!bist_watch_low && bist_watch) @(posedge core_clk);
+        if (bist_watch_low) command(op, pair, 1'b1, {what, ": command presented as BIST starts"});
+      end
+    join_none
     ring_write(REG_COMMAND, COMMAND_BIST_START);
     ack_edge = cyc;
     ring_read(REG_STATUS, value);
@@ -1835,11 +1941,8 @@ module rsb_tb;
     command(OP_RELEASE, 0, 1'b0, "release before the BIST");
 
     // accepted with pair 0 landed and nothing held; commands wait, ingest is ignored
-    bist_start_accepted("BIST after the release");
+    bist_start_accepted("BIST after the release", OP_HOLD, 0);
     queue_beats(junk, -1, 100);
-    fork
-      command(OP_HOLD, 0, 1'b1, "hold of the pair that BIST erased");
-    join_none
     queue_sector(s1, -2, 0);
     bist_finish(14'd0, "BIST pass");
     wait_lands(2);
@@ -1851,7 +1954,7 @@ module rsb_tb;
     mask = 14'h2a53;
     for (int round = 0; round < 2; round++) begin
       ring_write(REG_BIST_INJECT, {18'd0, mask});
-      bist_start_accepted("BIST with injection");
+      bist_start_accepted("BIST with injection", round == 0 ? OP_ILLEGAL : OP_RELEASE, round);
       bist_finish(mask, "BIST with injection");
       mask = ~mask;
     end
@@ -1917,6 +2020,70 @@ module rsb_tb;
     wait_iteration_end();
     command(OP_RELEASE, 1, 1'b0, "release of the clean sector");
     hold_and_redetect(0, "hold of the sector after ingest was enabled again");
+    wait_iteration_end();
+  endtask
+
+  // TEST: ABANDONED SECTORS
+  task automatic check_pair_status(input logic [9:0] expected, input string what);
+    logic [31:0] value;
+    ring_read(REG_STATUS, value);
+    if (value[17:8] !== expected) fail($sformatf("%s: STATUS pair fields %03h, expected %03h", what, value[17:8], expected));
+  endtask
+
+  task automatic test_abandon();
+    int a [4];
+    int held_first;
+    int older;
+    int cut;
+    int taker;
+    int first_edge;
+    for (int i = 0; i < 4; i++) a[i] = plain_sector($sformatf("a%0d", i), 0);
+    held_first = plain_sector("held_before", 0);
+    older = plain_sector("older", 0);
+    cut = plain_sector("cut", 0);
+    taker = plain_sector("taker", 0);
+    drv_junk = 1'b1;
+
+    // a sector abandoned in a landed pair never lands, and the pair stays idle until a later sector lands there
+    queue_sector(a[0], -1, 0);
+    queue_sector(a[1], -1, 0);
+    wait_lands(2);
+    queue_beats(a[2], -1, 3000);
+    queue_sector(a[3], -1, 0);
+    wait_beat(a[3], 200);
+    if (alloc_sector != a[3] || alloc_pair != 1) fail("testbench: a3 was not allocated to pair 1");
+    check_pair_status(10'h030, "pair 0 after its sector was abandoned, pair 1 filling");
+    command(OP_HOLD, 0, 1'b1, "hold of a pair whose latest sector was abandoned");
+    command(OP_HOLD, 1, 1'b1, "hold of a filling pair");
+    wait_lands(3);
+    command(OP_HOLD, 0, 1'b1, "hold of the abandoned pair after the next landing");
+    hold_and_redetect(1, "hold of the sector after the abandoned one");
+    command(OP_HOLD, 1, 1'b1, "hold of a pair already held");
+    wait_iteration_end();
+    command(OP_RELEASE, 1, 1'b0, "release of pair 1");
+
+    // Pair 0 is held while the older sector aligns in pair 1 and the cut sector starts there. Pair 0 is released
+    // and the taker sector abandons the cut one, so it goes to pair 0. The older sector lands afterwards, but its
+    // record is partly overwritten, so pair 1 must stay idle.
+    queue_sector(held_first, -1, 0);
+    wait_lands(4);
+    hold_and_redetect(0, "hold of pair 0 before the older sector");
+    wait_iteration_end();
+    queue_sector(older, -1, 0);
+    queue_beats(cut, -1, 6);
+    while (alloc_sector != cut) @(posedge core_clk);
+    first_edge = alloc_edge;
+    if (alloc_pair != 1) fail("testbench: the cut sector was not allocated to pair 1");
+    queue_sector(taker, first_edge + 6, 0);
+    command_at(OP_RELEASE, 0, first_edge + 2, 1'b0, "release while the cut sector fills pair 1");
+    wait_lands(5);
+    if (land_edge <= first_edge + 6) fail($sformatf("testbench timing: the older sector landed at edge %0d, before the taker started at %0d", land_edge, first_edge + 6));
+    command_next_edge(OP_HOLD, 1, 1'b1, "hold of pair 1 right after the older sector landed");
+    check_pair_status(10'h003, "pair 1 idle after the older sector landed, pair 0 filling the taker");
+    command(OP_HOLD, 1, 1'b1, "hold of pair 1 with its latest sector abandoned");
+    wait_lands(6);
+    hold_and_redetect(0, "hold of the taker in pair 0");
+    command(OP_HOLD, 1, 1'b1, "hold of the idle pair 1 with pair 0 held");
     wait_iteration_end();
   endtask
 
@@ -1986,10 +2153,17 @@ module rsb_tb;
       "reset_ring": test_reset_ring();
       "bist": test_bist();
       "parity": test_parity();
+      "abandon": test_abandon();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(100);
     if (flight_sector.size() > 0 && flight_last[0] >= 0) fail("a complete sector never landed");
+
+    // clean runs end with no parity error on any path
+    for (int path = 0; path < 3; path++) begin
+      check_register(REG_PARITY_COUNT + 8'(path), 32'h0, $sformatf("PARITY_COUNT_%0d at the end of the run", path));
+      check_register(REG_PARITY_ADDR + 8'(path), 32'h0, $sformatf("PARITY_ADDR_%0d at the end of the run", path));
+    end
     if (rsp_due.size() > 0) fail("a command response is still owed at the end");
     finish_run();
   end
