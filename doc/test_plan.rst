@@ -66,7 +66,10 @@ Top-level bench runs
 The testbench (top rsb_tb) reads the cases from tests/cases/ and compares every detector beat with expect.hex. A
 run is chosen by a plusarg, and CI runs them through ``signoff run signoff/rsb.toml --only lock,design,bench``.
 Every run also checks the port rules that it passes through (one response per accepted command at e + 3, cmd_ready
-low for two cycles after an acceptance, det_data stable while det_ready is low, one land_valid per sector).
+low for two cycles after an acceptance, det_data stable while det_ready is low, one land_valid per sector,
+land_pair, det_last and cmd_rsp_error low in reset) and ends by reading every parity counter, which must be zero
+unless the run injects errors. The workload also clears the access counters once traffic has stopped and requires
+every one to read 0.
 
 =================  ===================================================================================  ===========
 run                checks                                                                               covers
@@ -74,27 +77,31 @@ run                checks                                                       
 test=workload      zero-gap sectors with one pair held and redetected continuously. Prints FIGURE       DR2, DR4,
                    align_cycles, iteration_cycles and first_sample_cycles, and each macro's access      DR12
                    rate read from ACCESS_COUNT over the ring.
-test=resets        core reset alone and ring reset alone, each in mid-traffic, then an ingest beat,      resets
-                   a command and a ring request in the first cycle each may be taken, as the
-                   interface's section Resets gives.
+test=reset_core    core reset alone in mid-traffic, then an ingest beat, a command and a ring request    resets
+                   in the first cycle each may be taken, as the interface's section Resets gives.
+test=reset_ring    ring reset alone in mid-traffic, core traffic undisturbed, a request in the first     resets
+                   ring cycle out of reset.
 test=commands      accept and refuse rules, hold and a first beat at one edge, redetect right after      DR2, DR3
                    det_last and right after a hold, pair 0 held with zero-gap sectors into pair 1
                    and a hold of pair 1 right after its land_valid (refused), det_ready back-pressure,
-                   illegal op and REFUSED_COUNT.
+                   illegal op and REFUSED_COUNT, a hold of a pair already held (refused).
 test=offsets       cases neg64, zero, pos5 and pos63 over stale data from an earlier sector, every      DR5, SR1
                    position against the model, align_cycles.
 test=zone          zone change in mid-sector with zero-gap sectors. The current sector keeps the old    DR6, SR2
                    set and the next one uses the new set. Staging writes and a commit while the load
                    is pending get nack retry, an offset write after the commit does not reach the
-                   next sector.
+                   next sector, a commit made while ingest is idle loads at once.
 test=phase         case dr1, position by position.                                                      DR1
 test=ring          forwarding, collisions with forwarded frames, a second request while one is          ring
                    pending, nack 3 on unknown and read-only registers, reset values of every register.
 test=bist          BIST passes on every macro, each BIST_INJECT bit flags its own macro only, start     DR8, SR3
                    refused during an iteration, start after release runs, both pairs idle and a hold
-                   refused after BIST, cmd_ready low while it runs, a first beat in the first cycle
-                   after it ends.
+                   refused after BIST, cmd_ready low from its start to its end, a first beat in the
+                   first cycle after it ends.
 test=parity        parity_inject on A words, PARITY_COUNT_0 and PARITY_ADDR_0, clear_counters.          parity
+test=abandon       a first beat inside a sector: the abandoned sector never lands, its pair is idle,     abandon
+                   and the next one lands within 64 cycles. An older sector that lands after the
+                   newer one in its pair was abandoned leaves that pair idle.
 =================  ===================================================================================  ===========
 
 Flow checks
@@ -116,8 +123,12 @@ scripts/clock_report.tcl               insertion delay at most 350 ps and skew a
 shift simulation                       load, capture and unload through every chain with the three staggered   planned, not yet run
                                        clocks on the final netlist, and one run that breaks the DR7 protocol
 BIST on the final netlist              test=bist on the gate-level netlist                                     planned, not yet run
-four-state simulation                  no control output unknown after reset (Icarus)                          planned, not yet run
-SLVT share, hold-buffer area           at most 28% of cells, at most 10% of cell area                          planned, not yet run
+four-state simulation                  no control output unknown after reset (tests/fourstate, Icarus); the    in CI
+                                       same run without resets fails
+SLVT share, hold-buffer area           scripts/cell_shares.tcl: at most 28% of cells, at most 10% of cell      run on placement,
+                                       area; tests/flow/test_cell_shares.sh shows it failing                   not in CI
+paths between group clocks             scripts/group_slack.tcl: +75 ps at placement (SR5); fails on the        run on placement,
+                                       first placement                                                         not in CI
 scan groups                            a third of the flops per group within 5%, eight chains each             planned, not yet run
 IR maps                                workload and shift, at most 2.4% at each one's power (DR12)             planned, not yet run
 =====================================  ======================================================================  ========================
