@@ -74,7 +74,8 @@ SR4   high      Bank-port registers along the whole pin   Handled in the floorpl
                 edge (167 um) put the far sinks 510 to    registers stand at the south end of     clock tree synthesis (planned,
                 550 um from the clock pin, 370 to 395     the channels, near the macro clock      not yet run)
                 ps.                                       pins.
-SR5   high      Accepting -50 ps at placement, with 50    Handled by placement targets, +75 ps    make place, placed timing by
-                to 75 ps still to come from the tree,     on paths between group muxes and +30    group in runs/
-                ends at -100 to -125 ps between groups.   ps elsewhere.
+SR5   high      Accepting -50 ps at placement, with 50    Handled by placement targets, +75 ps    scripts/group_slack.tcl on
+                to 75 ps still to come from the tree,     on paths between group muxes and +30    make place, run place_second
+                ends at -100 to -125 ps between groups.   ps elsewhere.                           (worst +85.9 ps between
+                                                                                                  groups, +6.4 ps within one)
 ====  ========  ========================================  ======================================  ==============================
