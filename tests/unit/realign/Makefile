@@ -1,7 +1,7 @@
-# Realign unit test: make -C tests/unit/realign [TAPS=8]
+# Realign unit test: make -C tests/unit/realign [TAPS=6]
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/realign
-TAPS ?= 8
+TAPS ?= 6
 SCENARIOS := offsets dr1 zone gaps
 RTL := $(ROOT)/rtl/rsb_realign.sv $(ROOT)/rtl/rsb_realign_filter.sv $(ROOT)/rtl/rsb_coeff_bank.sv
 SOURCES := $(RTL) rsb_clock_gate.sv realign_unit_top.sv
