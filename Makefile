@@ -154,3 +154,6 @@ clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# STAGES AFTER PLACEMENT
+include flow/backend.mk
