@@ -12,4 +12,5 @@ synth_taps (TAPS 6)    854d284      synthesis       6           n/a             
 place_trial            e90e1a0      placement       6           -25.4 / -53.0        -0.3 / -0.3        +22.9       not routed  not routed       8,026
 place_second           2d38d63      placement       6           +6.4 / 0             +6.4 / 0           +23.1       not routed  not routed       8,110
 route_trial            e90e1a0      routed, GDS     6           -14.1 / -24.7 (SS)   = func             -23.8 (FF)  0           0 (router)       9,262
+route_second           2d38d63      routed, GDS     6           -16.9 / -72.0 (SS)   -16.9 / -57.9      -37.7 (FF)  0           0 (router)       9,675
 =====================  ===========  ==============  ==========  ===================  =================  ==========  ==========  ===============  ================
