@@ -7,13 +7,14 @@ fakeram7_2048x39 sample macros and two fakeram_256x64 timing macros, staggered-s
 March C- memory BIST. The specification is doc/plan.rst (with the floorplan and clocking) and doc/interface.rst
 (ports, registers and every ordering rule); doc/design_review.rst and doc/test_plan.rst say what covers what.
 
-![placed RSB](runs/pictures/place_second.png)
+![routed RSB](runs/pictures/route_second.png)
 
-The picture is the placed database of run place_second (RTL of commit 2d38d63): the macro row along the north
-edge, realign and control in the centre, bank-port registers at the south ends of the pin channels.
+The picture is the routed database of run route_second (RTL of commit 2d38d63): the macro row along the north
+edge, realign and control in the centre, and the bank ports below the pin channels.
 
-**Status: not signed off.** The block is placed at full size and meets the placement targets. Scan stitching, the
-clock tree, routing and the whole sign-off run in every mode are not done on the current RTL.
+**Status: not signed off.** The block is placed at full size and meets the placement targets. A first routed
+database exists, clean of routing violations, but the clock tree misses its insertion and skew limits by about a
+factor of two, hold and setup are not closed after routing, and the whole sign-off run has not been made.
 
 ## Targets and results
 
@@ -33,10 +34,14 @@ Figures come from the runs recorded in runs/; the commit is that of the RTL the 
 | utilization | 53% | 52.9% after placement | place_second; 2d38d63 |
 | outline, aspect 1.5 | from 53% | core 377.082 x 251.370 um, die 381.402 x 255.690 um | place_second; 2d38d63 |
 | SLVT share | 28% of cells | 5.5% after placement | place_second; 2d38d63 |
-| hold buffers | 10% of cell area | none yet (no clock tree on this RTL) | |
-| insertion delay, skew | 350 ps, 80 ps | not measured on this RTL | |
-| static IR drop | 2.4% at workload power | not measured | |
-| setup and hold after routing, every mode and corner | 0 ps | not measured on this RTL | |
+| hold buffers | 10% of cell area | 11.1% after routing, not met | route_second; 2d38d63 |
+| insertion delay, skew (SS) | 350 ps, 80 ps | 716.7 ps, 215.1 ps, not met | route_second; 2d38d63 |
+| insertion delay, skew (FF) | 350 ps, 80 ps | 447.2 ps, 141.5 ps, not met | route_second; 2d38d63 |
+| scan groups | a third of the flops each within 5%, 24 chains | -1.14%, +1.15%, -0.01%; 24 chains | route_second; 2d38d63 |
+| routed setup WNS, SS | 0 ps | func -16.9, bist -16.9, shift -260.4, capture +915.0 ps | route_second; 2d38d63 |
+| routed hold WNS, FF | 0 ps | func -37.7, bist -15.5, shift +3.4, capture -45.3 ps | route_second; 2d38d63 |
+| routing | no overflow, no DRC | 0 overflow, 0 router violations, 0 antenna | route_second; 2d38d63 |
+| static IR drop | 2.4% at workload power | not measured yet | |
 
 ## What is closed and what is open
 
@@ -52,7 +57,11 @@ Closed:
   group-slack check (each shown failing on a bad input).
 
 Open:
-- Scan stitching, the clock tree, routing, GDS, hand-off views and the whole sign-off run in every mode.
+- The clock tree (insertion and skew about twice their limits), hold and setup after routing, the hold-buffer share,
+  an ECO stage, the whole sign-off run in every mode, IR maps, the shift simulation and BIST on the final netlist,
+  coverage, and RTL freeze. The bank-port registers are not yet held at the channel mouths (second review, case 4).
+- Shift setup fails on the ring outputs: the locked 4.5 ns ring budget, counted from the scan_clk_1 pin in a 5 ns
+  shift period, leaves less than the clock latency. The limit applies the functional ring budget in shift.
 - Mutant 11 survives: it inverts scan_en at group 0's clock mux, whose two test inputs are both scan_clk_0, so no
   test can tell it apart. It is equivalent, but the tool's proof did not decide it in time.
 - In shift mode the setup check from the ring inputs to the functional D pins is removed (constraints/rsb_shift.sdc
