@@ -60,6 +60,9 @@ Open:
 - The clock tree (insertion and skew about twice their limits), hold and setup after routing, the hold-buffer share,
   an ECO stage, the whole sign-off run in every mode, IR maps, the shift simulation and BIST on the final netlist,
   coverage, and RTL freeze. The bank-port registers are not yet held at the channel mouths (second review, case 4).
+- A partial sign-off run on the routed database (runs/signoff_partial.rst) fails drc (M6.W.2 at the grid's via
+  stacks), ir (4.07% on VDD against 2.4%), electrical (scan_en slew) and slack; each miss stands in
+  signoff/pending with its figure.
 - Shift setup fails on the ring outputs: the locked 4.5 ns ring budget, counted from the scan_clk_1 pin in a 5 ns
   shift period, leaves less than the clock latency. The limit applies the functional ring budget in shift.
 - Mutant 11 survives: it inverts scan_en at group 0's clock mux, whose two test inputs are both scan_clk_0, so no
