@@ -70,10 +70,10 @@ SR2   high      Staging writes after a commit could be    Fixed. The offset is l
 SR3   medium    BIST erased a landed pair that could      Fixed. BIST sets both pairs idle and    test=bist, model/test_model.py
                 still be held. Redetect then delivered    cmd_ready stays low until it ends.
                 zeros with good parity.
-SR4   high      Bank-port registers along the whole pin   Handled in the floorplan. The           scripts/clock_report.tcl after
-                edge (167 um) put the far sinks 510 to    registers stand at the south end of     clock tree synthesis (planned,
-                550 um from the clock pin, 370 to 395     the channels, near the macro clock      not yet run)
-                ps.                                       pins.
+SR4   high      Bank-port registers along the whole pin   Open. The rule is that the registers    scripts/clock_report.tcl, run
+                edge (167 um) put the far sinks 510 to    stand at the south end of the           route_second: 716.7 ps at SS,
+                550 um from the clock pin, 370 to 395     channels; the placement does not hold   not met
+                ps.                                       them there yet.
 SR5   high      Accepting -50 ps at placement, with 50    Handled by placement targets, +75 ps    scripts/group_slack.tcl on
                 to 75 ps still to come from the tree,     on paths between group muxes and +30    make place, run place_second
                 ends at -100 to -125 ps between groups.   ps elsewhere.                           (worst +85.9 ps between
