@@ -22,7 +22,7 @@ $(STAMPS)/scan-groups: $(STAMPS)/stitch scripts/scan_groups.tcl FORCE | $(BUILD)
 	$(call openroad_stage,scripts/scan_groups.tcl,$(BUILD)/4_scan.odb,$(REPORTS)/scan_groups.txt,4_scan_groups)
 
 # CLOCK TREE
-# The tree, then its balance in capture, then the func repair. Shift and capture repair their own hold in sessions
+# The tree, then its balance in func, then the func repair. Shift and capture repair their own hold in sessions
 # of their own, and a last func pass mends whatever those moved. The tree stage writes the chain description again,
 # with each chain ordered by clock leaf.
 $(STAMPS)/tree: $(STAMPS)/stitch flow/cts.tcl flow/scan_description.tcl $(BACKEND_SETUP) $(MODE_SDC) FORCE | $(BUILD)/logs
@@ -43,10 +43,10 @@ $(STAMPS)/hold-capture: $(STAMPS)/hold-shift flow/repair_modes.tcl $(BACKEND_SET
 $(STAMPS)/cts: $(STAMPS)/hold-capture flow/repair_modes.tcl $(BACKEND_SETUP) $(MODE_SDC) FORCE | $(BUILD)/logs
 	$(call openroad_stage,flow/repair_modes.tcl,$(BUILD)/4_5_capture.odb,$(BUILD)/4_cts.odb,4_6_func,MODE=func)
 
-$(STAMPS)/clock-balance: $(STAMPS)/balance scripts/clock_report.tcl $(BACKEND_SETUP) $(MODE_SDC) FORCE | $(BUILD)/logs
+$(STAMPS)/clock-balance: $(STAMPS)/balance scripts/clock_report.tcl scripts/clock_sinks.tcl $(BACKEND_SETUP) $(MODE_SDC) FORCE | $(BUILD)/logs
 	$(call openroad_stage,scripts/clock_report.tcl,$(BUILD)/4_2_balance.odb,$(REPORTS)/clock_balance.txt,4_clock_balance)
 
-$(STAMPS)/clock-cts: $(STAMPS)/cts scripts/clock_report.tcl $(BACKEND_SETUP) $(MODE_SDC) FORCE | $(BUILD)/logs
+$(STAMPS)/clock-cts: $(STAMPS)/cts scripts/clock_report.tcl scripts/clock_sinks.tcl $(BACKEND_SETUP) $(MODE_SDC) FORCE | $(BUILD)/logs
 	$(call openroad_stage,scripts/clock_report.tcl,$(BUILD)/4_cts.odb,$(REPORTS)/clock_cts.txt,4_clock_report)
 
 $(STAMPS)/timing-cts-%: $(STAMPS)/cts scripts/timing_report.tcl $(BACKEND_SETUP) $(MODE_SDC) FORCE | $(BUILD)/logs
@@ -70,7 +70,7 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.le
 $(STAMPS)/timing-final-%: $(STAMPS)/final scripts/timing_report.tcl $(BACKEND_SETUP) $(MODE_SDC) FORCE | $(BUILD)/logs
 	$(call openroad_stage,scripts/timing_report.tcl,$(BUILD)/6_final.odb,$(REPORTS)/final_$*.rpt,6_timing_$*,MODE=$* SPEF=$(BUILD)/6_final_CORNER.spef)
 
-$(STAMPS)/clock-final: $(STAMPS)/final scripts/clock_report.tcl $(BACKEND_SETUP) $(MODE_SDC) FORCE | $(BUILD)/logs
+$(STAMPS)/clock-final: $(STAMPS)/final scripts/clock_report.tcl scripts/clock_sinks.tcl $(BACKEND_SETUP) $(MODE_SDC) FORCE | $(BUILD)/logs
 	$(call openroad_stage,scripts/clock_report.tcl,$(BUILD)/6_final.odb,$(REPORTS)/clock_final.txt,6_clock_report,SPEF=$(BUILD)/6_final_CORNER.spef)
 
 backend-reports: $(foreach mode,$(MODES),$(STAMPS)/timing-cts-$(mode) $(STAMPS)/timing-final-$(mode)) \
@@ -129,7 +129,7 @@ ir-maps-workload:
 # PICTURES
 # The layout by unit and the clock tree by arrival at SS, drawn from the final database for the run record.
 .PHONY: pictures
-pictures: $(STAMPS)/final scripts/layout_picture.tcl scripts/layout_picture_view.tcl scripts/clock_picture.tcl | $(REPORTS) $(BUILD)/logs
+pictures: $(STAMPS)/final scripts/layout_picture.tcl scripts/layout_picture_view.tcl scripts/clock_picture.tcl scripts/clock_sinks.tcl | $(REPORTS) $(BUILD)/logs
 	IN=$(BUILD)/6_final.odb OUT=$(REPORTS)/layout.png $(STAGE) scripts/layout_picture.tcl 2>&1 | tee $(BUILD)/logs/6_layout_picture.log
 	IN=$(BUILD)/6_final.odb OUT=$(REPORTS)/clock.png SPEF=$(BUILD)/6_final_CORNER.spef $(STAGE) scripts/clock_picture.tcl 2>&1 | tee $(REPORTS)/clock_picture.txt
 

@@ -13,10 +13,14 @@ proc driver_of {net} {
 }
 
 # BALANCE
-# Capture runs every group on scan_clk_0 through the mux cluster, so its arrivals measure the spines and trees alone.
-# Each leaf net whose sinks are early on average gets a buffer at its driver, one a round, until every leaf lies
-# within three quarters of a buffer delay below the target, the 95th percentile of the core leaves' means before
-# any padding. Macro clock pins count as sinks. The ring leaves are padded to the same target but do not set it.
+# The own check of insertion and skew judges core_clk in func, where each group's clock comes from the trunk through
+# the func input of its mux, so the func arrivals at SS are what is balanced: in capture, which runs every group on
+# scan_clk_0 through the mux cluster, group 0 came out balanced and then arrived about 30 ps after groups 1 and 2 in
+# func (run route_fourth). Each leaf net whose sinks are early on average gets a buffer at its driver, one a round,
+# until every leaf lies within three quarters of a buffer delay below the target, the 95th percentile of the leaves'
+# means before any padding. Macro clock pins count as sinks. The ring flops run on ring_clk in func and are not
+# padded. A pad buffer drives the leaf's sinks from then on, so it takes the leaf driver's own buffer where that is
+# stronger than BUFx4: a BUFx4 pad on a 68 um leaf gave 67.5 ps of clock slew at TT (limit 60 ps, run route_fourth).
 proc sink_arrivals {corner clock} {
   set arrivals [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -60,29 +64,17 @@ proc spread {arrivals} {
   return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
-set ring_leaves [dict create]
-set nets [list [$block findNet ring_clk_g]]
-while {[llength $nets] > 0} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  dict set ring_leaves $net 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend nets [[[$iterm getInst] findITerm Y] getNet]
-    }
-  }
-}
-read_mode capture
+read_mode func
 set pad_step 20.0
 set pads 0
 for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
-  set arrivals [sink_arrivals slow scan_clk_0]
+  set arrivals [sink_arrivals slow core_clk]
   set means [leaf_means $arrivals]
   lassign [spread $arrivals] earliest latest
   if {$round == 0} {
-    set core_means [lsort -real [lmap {net mean} $means {expr {[dict exists $ring_leaves $net] ? [continue] : $mean}}]]
+    set core_means [lsort -real [dict values $means]]
     set target [lindex $core_means [expr {int(0.95 * ([llength $core_means] - 1))}]]
     foreach {net mean} [lrange [lsort -stride 2 -index 1 -real -decreasing $means] 0 9] {
       puts [format "late leaf %s driven by %s: %.1f ps" [$net getName] [[driver_of $net] getName] $mean]
@@ -99,7 +91,11 @@ for {set round 0} {$round < 8} {incr round} {
     if {$driver eq "NULL"} {
       continue
     }
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_SL -buffer_name clkpad_$pads \
+    set pad_cell BUFx4_ASAP7_75t_SL
+    if {[regexp {^BUFx(\d+)} [[$driver getMaster] getName] -> drive] && $drive > 4} {
+      set pad_cell [[$driver getMaster] getName]
+    }
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $pad_cell -buffer_name clkpad_$pads \
       -net_name clkpad_net_$pads -location [lmap value [$driver getLocation] {expr {$value / 1000.0}}]
     incr pads
     incr padded
@@ -111,8 +107,8 @@ for {set round 0} {$round < 8} {incr round} {
 puts "balance: $pads pad buffers"
 estimate_parasitics -placement
 sta::worst_slack_cmd max
-lassign [spread [sink_arrivals slow scan_clk_0]] earliest latest
-puts [format "balanced: capture arrival at SS %.1f to %.1f ps, skew %.1f ps" $earliest $latest [expr {$latest - $earliest}]]
+lassign [spread [sink_arrivals slow core_clk]] earliest latest
+puts [format "balanced: func arrival at SS %.1f to %.1f ps, skew %.1f ps" $earliest $latest [expr {$latest - $earliest}]]
 detailed_placement
 check_placement -verbose
 global_connect

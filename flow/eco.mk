@@ -1,10 +1,13 @@
 # ECO
 # The last setup and hold misses are mended on the routed database in up to three rounds. A round first runs the
-# sign-off command's parasitics check on its input, whose SPEFs (SS and FF for the slow and fast corners) and slack
-# items the round works from. One session a mode then makes threshold swaps for setup and delay cells for hold, and
-# the routing step routes again only the nets that those sessions changed. A round runs only when the check before it
-# found a setup or hold miss, and the check after the last round is the ECO's own result.
-ECO_MODES = func bist capture shift
+# sign-off command's parasitics and slack checks on its input, whose SPEFs (SS and FF for the slow and fast corners)
+# and slack items the round works from. A slew session first buffers the pins over the slew or capacitance limit on
+# those parasitics; one session a mode then makes threshold swaps for setup and delay cells for hold, and the routing
+# step routes again only the nets that those sessions changed. The first round always runs, for the slew session on
+# the routed wires; a later round runs only when the check before it found a setup or hold miss. The check after the
+# last round is the ECO's own result; slew is judged by the sign-off run that follows, since the command's
+# electrical check added about 25 minutes to each check (12 sessions, one after another).
+ECO_MODES = slew func bist capture shift
 ECO_INPUTS = flow/eco.tcl flow/eco_route.tcl $(BACKEND_SETUP) $(MODE_SDC)
 ECO_CHECK_INPUTS = $(SIGNOFF_CONFIG) $(MODE_SDC)
 
@@ -12,7 +15,7 @@ ECO_CHECK_INPUTS = $(SIGNOFF_CONFIG) $(MODE_SDC)
 eco: $(STAMPS)/eco $(STAMPS)/eco-check-4
 eco-report: $(STAMPS)/eco-check-4
 
-# The slack items that fail in the parasitics run, one a line; pending rows and pulse width are left to sign-off.
+# The slack items that fail in the check run, one a line; pulse width and the rest are left to sign-off.
 ECO_MISSES = $(PYTHON) -c 'import json, re, sys; items = json.load(open(sys.argv[1]))["checks"]["slack"]["items"]; \
   print(*("%s: %s" % (i["name"], i["text"]) for i in items if i["status"] == "fail" and re.match("(output_)?(setup|hold)/", i["name"])), sep="\n")'
 
@@ -29,12 +32,13 @@ $(STAMPS)/eco-check-$(1): $(2) $(ECO_CHECK_INPUTS) FORCE | $(BUILD)/logs
 	    ln -f $(3) $(BUILD)/eco_$(1)/6_final.odb && ln -f $(BUILD)/1_synth.v $(BUILD)/eco_$(1)/1_synth.v && \
 	    { time signoff run $(SIGNOFF_CONFIG) --only parasitics,slack -D build=$(BUILD)/eco_$(1) \
 	        --out $(BUILD)/eco_$(1)/signoff -j $(NUM_CORES); } 2>&1 | tee $(BUILD)/logs/5_eco_check_$(1).log; \
-	    $(ECO_MISSES) $(BUILD)/eco_$(1)/signoff/report.json > $(BUILD)/eco_$(1)/misses.txt; \
+	    $(ECO_MISSES) $(BUILD)/eco_$(1)/signoff/report.json > $(BUILD)/eco_$(1)/misses.txt || \
+	      { echo "eco check $(1): the check's report gives no slack items"; exit 1; }; \
 	  fi && \
 	  test -s $(BUILD)/eco_$(1)/signoff/parasitics/SS.spef && test -s $(BUILD)/eco_$(1)/signoff/parasitics/FF.spef && \
 	  ln -sf signoff/parasitics/SS.spef $(BUILD)/eco_$(1)/slow.spef && \
 	  ln -sf signoff/parasitics/FF.spef $(BUILD)/eco_$(1)/fast.spef && \
-	  echo "eco check $(1): $$$$(grep -c . $(BUILD)/eco_$(1)/misses.txt) slack items miss" && \
+	  echo "eco check $(1): $$$$(grep -c . $(BUILD)/eco_$(1)/misses.txt) items miss" && \
 	  cat $(BUILD)/eco_$(1)/misses.txt && \
 	  $$(call seal); }
 endef
@@ -45,8 +49,10 @@ define eco_round
 $(STAMPS)/eco-$(1): $(STAMPS)/eco-check-$(1) $(ECO_INPUTS) FORCE | $(BUILD)/logs
 	@$$(call fresh,$(BUILD)/5_eco_$(1).odb) && echo "5_eco_$(1).odb: inputs unchanged" || { \
 	  rm -f $$@ $(BUILD)/5_eco_$(1).odb $(BUILD)/eco_$(1)/setup_room.txt $(BUILD)/eco_$(1)/skipped $(REPORTS)/eco_$(1)_*.txt && \
-	  if grep -q . $(BUILD)/eco_$(1)/misses.txt; then \
-	    ROUND=$(1) MODE=func SPEF=$(BUILD)/eco_$(1)/CORNER.spef IN=$(2) OUT=$(BUILD)/5_eco_$(1)_func.odb \
+	  if test $(1) = 1 || grep -q . $(BUILD)/eco_$(1)/misses.txt; then \
+	    ROUND=$(1) MODE=slew SPEF=$(BUILD)/eco_$(1)/CORNER.spef IN=$(2) OUT=$(BUILD)/5_eco_$(1)_slew.odb \
+	      $$(STAGE) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_eco_$(1)_slew.log && \
+	    ROUND=$(1) MODE=func SPEF=$(BUILD)/eco_$(1)/CORNER.spef IN=$(BUILD)/5_eco_$(1)_slew.odb OUT=$(BUILD)/5_eco_$(1)_func.odb \
 	      $$(STAGE) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_eco_$(1)_func.log && \
 	    ROUND=$(1) MODE=bist SPEF=$(BUILD)/eco_$(1)/CORNER.spef IN=$(BUILD)/5_eco_$(1)_func.odb OUT=$(BUILD)/5_eco_$(1)_bist.odb \
 	      $$(STAGE) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_eco_$(1)_bist.log && \

@@ -16,7 +16,7 @@ foreach corner $corners {
   read_spef -corner $corner $spef
   sta::set_path_divider /
 }
-read_mode $mode
+read_mode [expr {$mode eq "slew" ? "func" : $mode}]
 
 # SLACK REPORT
 # Worst and total negative slack and the failing endpoints, per corner, on the parasitics read above
@@ -77,8 +77,68 @@ proc net_pins {block} {
   }
   return $pins
 }
+
+# LEGALIZATION AND CHANGED NETS
+# Only the cells that this session added or resized may move, into free sites, so the routed neighbours keep their
+# wires; a resized cell may have grown over its neighbour. The nets whose pins changed or whose cells moved are
+# written for the routing step, which takes their wires off and routes them again.
+proc master_names {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc finish_session {cells_before before} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [dict get $::masters_before $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+  check_supplies
+
+  set after [net_pins $block]
+  set changed [open [file rootname $::env(OUT)].nets w]
+  set count 0
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      puts $changed $name
+      incr count
+    }
+  }
+  close $changed
+  puts "ECO $::mode: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added, $count nets to route again"
+  write_stage
+}
+
 set before [net_pins $block]
 set cells_before [inst_names]
+set masters_before [master_names]
+
+# SLEW AND CAPACITANCE
+# The slew session of a round comes first and mends the pins over the Liberty slew limit (320 ps), and over the
+# capacitance limit, on the sign-off parasitics, with a margin for the wires that the routing step lays again. Its
+# constraints are func's with scan_en and test_mode free, so that the scan_en nets to the clock-gate SE pins are
+# repaired too; repair_design leaves the clock nets alone.
+if {$mode eq "slew"} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 15 -cap_margin 10
+  puts "ECO slew: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added by repair_design"
+  finish_session $cells_before $before
+  exit
+}
 
 # SETUP BY THRESHOLD SWAPS
 # Every cell on a path at SS with less than 3 ps of slack that has an SLVT twin gets it. Flops and clock cells keep
@@ -207,11 +267,15 @@ foreach corner $corners {
   }
 }
 
+# The cells stand at the pin itself, not at its cell's origin: a macro's pins lie up to 100 um from its origin, and a
+# delay cell left there drives that length of wire slowly.
 set count 0
 dict for {name entry} $chains {
   lassign $entry pin chain
   set iterm [sta::sta_to_db_pin $pin]
-  lassign [[$iterm getInst] getLocation] x y
+  set pin_box [$iterm getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   foreach cell $chain {
     set net [$iterm getNet]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] eco${round}_hold_${mode}_$count]
@@ -274,35 +338,4 @@ if {$mode eq "shift"} {
   puts "ECO $mode: $port_buffers port buffers"
 }
 
-# LEGALIZATION
-# Only the cells of this session may move, into free sites, so the routed neighbours keep their wires.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-check_supplies
-
-# CHANGED NETS
-# Written for the routing step, which takes the wires off these nets and routes them again.
-set after [net_pins $block]
-set changed [open [file rootname $::env(OUT)].nets w]
-set count 0
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    puts $changed $name
-    incr count
-  }
-}
-close $changed
-puts "ECO $mode: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added, $count nets to route again"
-
-write_stage
+finish_session $cells_before $before

@@ -44,10 +44,13 @@ if {$mode eq "capture"} {
 
 # SLEW AND SETUP IN FUNC
 # The gate copies and macro buffers load the enable and scan_en nets that placement buffered. scan_en switches in
-# capture, so its case analysis is lifted while repair_design buffers those nets for slew and capacitance.
+# capture, so its case analysis is lifted while repair_design buffers those nets for slew and capacitance. Both func
+# sessions run it, the second after the scan_en delay cells and the hold cells of shift and capture. The margins
+# leave room for routed wires, which the placement estimate undercounts: with none, 310 pins were over the 320 ps
+# limit on sign-off's extraction at SS (run signoff_route_fourth).
 if {$mode eq "func"} {
   unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design
+  repair_design -slew_margin 15 -cap_margin 10
   read_mode func
   repair_timing -setup -setup_margin 5
   report_mode "$mode after setup repair"

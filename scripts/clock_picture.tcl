@@ -86,7 +86,7 @@ foreach port {core_clk ring_clk} {
 }
 
 # TREE AND SINKS
-# From each mux output through buffers and clock gates to the clock pins of flops and macros
+# The tree's nets and cells, from each mux output through buffers and clock gates to the flops and macros
 set tree_nets {}
 set tree_cells {}
 set sinks {}
@@ -105,16 +105,20 @@ dict for {mux root} $muxes {
       }
       set inst [$load getInst]
       set master [$inst getMaster]
-      if {[$master isBlock] || ([$master isSequential] && ![drives_clock_pin $inst])} {
-        if {[[$load getMTerm] getSigType] eq "CLOCK"} {
-          lappend sinks [list $load [$root getName]]
-        }
+      if {[$master isBlock] || [string match SDFH* [$master getName]] \
+          || ([$master isSequential] && ![drives_clock_pin $inst])} {
         continue
       }
       lappend tree_cells $inst
       lappend nets {*}[output_nets $inst]
     }
   }
+}
+
+# The sinks are those of the clock report, each with its group mux (scripts/clock_sinks.tcl).
+source [file join [file dirname [info script]] clock_sinks.tcl]
+foreach iterm [clock_sinks::sinks] {
+  lappend sinks [list $iterm [clock_sinks::group $iterm $muxes]]
 }
 
 # ARRIVALS

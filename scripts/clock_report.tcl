@@ -19,19 +19,23 @@ set insertion_limit 350.0
 set skew_limit 80.0
 
 # SINKS
-# Every flop clock pin and every macro clock pin that core_clk reaches. Clock gates are no sinks.
+# Every flop clock pin and every macro clock pin, each with the group mux that it hangs from (scripts/clock_sinks.tcl,
+# which the clock picture shares). Clock gates are no sinks.
+source [file join [file dirname [info script]] clock_sinks.tcl]
+set muxes [clock_sinks::muxes]
 set sinks {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
-    lappend sinks [get_pins -quiet "[$inst getName]/CLK"]
-  } elseif {[[$inst getMaster] isBlock]} {
-    lappend sinks [get_pins -quiet "[$inst getName]/clk"]
+set sink_group [dict create]
+foreach iterm [clock_sinks::sinks] {
+  set pin [clock_sinks::sta_pin $iterm]
+  lappend sinks $pin
+  if {$pin ne ""} {
+    dict set sink_group [get_full_name $pin] [clock_sinks::group $iterm $muxes]
   }
 }
 
 # ARRIVALS
-# The latest rising arrival of core_clk at each sink and corner, from the port, with the SDC's derates.
+# The latest rising arrival of core_clk at each sink and corner, from the port, with the SDC's derates, and at each
+# group mux output.
 sta::worst_slack_cmd max
 set arrivals [dict create]
 set unclocked 0
@@ -40,25 +44,15 @@ foreach pin $sinks {
     incr unclocked
     continue
   }
-  set found 0
-  foreach vertex [[lindex $pin 0] vertices] {
-    set paths [$vertex path_iterator rise max]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> corner clock]} {
-        continue
-      }
-      if {$clock ne "core_clk"} {
-        continue
-      }
-      set time [sta::time_sta_ui [$path arrival]]
-      set key [list $corner [get_full_name $pin]]
-      if {![dict exists $arrivals $key] || $time > [dict get $arrivals $key]} {
-        dict set arrivals $key $time
-      }
-      set found 1
-    }
-    $paths finish
+  dict for {corner time} [clock_sinks::arrivals $pin core_clk] {
+    dict set arrivals [list $corner [get_full_name $pin]] $time
+  }
+}
+set mux_arrivals [dict create]
+dict for {mux net} $muxes {
+  set pin [clock_sinks::output_pin $mux]
+  dict for {corner time} [clock_sinks::arrivals $pin core_clk] {
+    dict set mux_arrivals [list $corner [$net getName]] $time
   }
 }
 
@@ -104,6 +98,28 @@ foreach corner $corners {
   if {$macro_latest ne ""} {
     puts $report [format "%s macro clock pins %.1f to %.1f ps" $corner [lindex $macro_earliest 0] [lindex $macro_latest 0]]
   }
+  # By group: the sinks' arrivals, the group mux output's arrival (root to mux) and the rest (mux to leaf)
+  set by_group [dict create]
+  dict for {key time} $arrivals {
+    lassign $key sink_corner name
+    if {$sink_corner eq $corner} {
+      dict lappend by_group [dict get $sink_group $name] $time
+    }
+  }
+  foreach group [lsort [dict keys $by_group]] {
+    lassign [clock_sinks::spread [dict get $by_group $group]] low mean high
+    set line [format "%s group %s: %d sinks, insertion min / mean / max %.1f / %.1f / %.1f ps, skew %.1f ps" $corner \
+      $group [llength [dict get $by_group $group]] $low $mean $high [expr {$high - $low}]]
+    if {[dict exists $mux_arrivals [list $corner $group]]} {
+      set root [dict get $mux_arrivals [list $corner $group]]
+      append line [format "; root to mux %.1f ps, mux to leaf min / mean / max %.1f / %.1f / %.1f ps" $root \
+        [expr {$low - $root}] [expr {$mean - $root}] [expr {$high - $root}]]
+    }
+    puts $report $line
+  }
+  if {[dict exists $by_group none]} {
+    lappend failed "$corner: [llength [dict get $by_group none]] sinks hang from no group mux"
+  }
   if {$insertion > $insertion_limit} {
     lappend failed [format "%s insertion %.1f ps" $corner $insertion]
   }
@@ -115,9 +131,10 @@ puts $report "sinks without a core_clk arrival: [expr {[llength $sinks] - [dict 
 
 # Every sink's arrival, for the spread by group and by clock gate
 set table [open [file rootname $::env(OUT)].tsv w]
-puts $table "corner\tsink\tarrival_ps"
+puts $table "corner\tsink\tgroup\tarrival_ps"
 dict for {key time} $arrivals {
-  puts $table [format "%s\t%s\t%.1f" {*}$key $time]
+  lassign $key corner name
+  puts $table [format "%s\t%s\t%s\t%.1f" $corner $name [dict get $sink_group $name] $time]
 }
 close $table
 
