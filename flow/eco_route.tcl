@@ -82,7 +82,27 @@ dict for {name _} $changed {
 puts "ECO routing: $guided new nets given guides over their pins"
 
 # DETAILED ROUTE
-detailed_route -output_drc $::env(REPORTS_DIR)/[file rootname [file tail $::env(OUT)]]_drc.rpt -save_guide_updates -verbose 1
+# On a routed block the detailed router can stop with DRT-1231, a pin without an access point, when the wires left in
+# place block every access to a pin of a changed net (seen on the first ECO round of run route_fifth). Every signal
+# and clock wire then comes off and the block is routed again on the guides that it keeps.
+proc route_detail {} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/[file rootname [file tail $::env(OUT)]]_drc.rpt -save_guide_updates \
+    -verbose 1
+}
+if {[catch route_detail message]} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "ECO routing: DRT-1231 on the wires left in place; $destroyed nets lose their wires and are routed again"
+  route_detail
+}
 check_antennas -report_file $::env(REPORTS_DIR)/[file rootname [file tail $::env(OUT)]]_antenna.rpt
 
 write_stage
