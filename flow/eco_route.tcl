@@ -84,7 +84,8 @@ puts "ECO routing: $guided new nets given guides over their pins"
 # DETAILED ROUTE
 # On a routed block the detailed router can stop with DRT-1231, a pin without an access point, when the wires left in
 # place block every access to a pin of a changed net (seen on the first ECO round of run route_fifth). Every signal
-# and clock wire then comes off and the block is routed again on the guides that it keeps.
+# and clock wire then comes off and the block is routed again from a full global route, as the route stage does: the
+# same run's detailed route on the kept guides alone stalled at 189 markers around the mux cluster.
 proc route_detail {} {
   detailed_route -output_drc $::env(REPORTS_DIR)/[file rootname [file tail $::env(OUT)]]_drc.rpt -save_guide_updates \
     -verbose 1
@@ -101,6 +102,11 @@ if {[catch route_detail message]} {
     }
   }
   puts "ECO routing: DRT-1231 on the wires left in place; $destroyed nets lose their wires and are routed again"
+  # The global router takes the clock nets from the constraints.
+  estimate_parasitics -placement
+  read_mode func
+  global_route -congestion_iterations 50 \
+    -congestion_report_file $::env(REPORTS_DIR)/[file rootname [file tail $::env(OUT)]]_congestion_full.rpt -verbose
   route_detail
 }
 check_antennas -report_file $::env(REPORTS_DIR)/[file rootname [file tail $::env(OUT)]]_antenna.rpt
