@@ -83,7 +83,8 @@ puts "ECO routing: $guided new nets given guides over their pins"
 
 # DETAILED ROUTE
 # On a routed block the detailed router can stop with DRT-1231, a pin without an access point, when the wires left in
-# place block every access to a pin of a changed net (seen on the first ECO round of run route_fifth). Every signal
+# place block every access to a pin of a changed net (seen on the first ECO round of run route_fifth), or with
+# DRT-0229, a guide that it cannot split (second ECO round of the release run). Every signal
 # and clock wire then comes off and the block is routed again from a full global route, as the route stage does: the
 # same run's detailed route on the kept guides alone stalled at 189 markers around the mux cluster.
 proc route_detail {} {
@@ -91,7 +92,7 @@ proc route_detail {} {
     -verbose 1
 }
 if {[catch route_detail message]} {
-  if {![string match *DRT-1231* $message]} {
+  if {![regexp {DRT-(1231|0229)} $message]} {
     error $message
   }
   set destroyed 0
@@ -101,7 +102,7 @@ if {[catch route_detail message]} {
       incr destroyed
     }
   }
-  puts "ECO routing: DRT-1231 on the wires left in place; $destroyed nets lose their wires and are routed again"
+  puts "ECO routing: $message on the routed block; $destroyed nets lose their wires and are routed again"
   # The global router takes the clock nets from the constraints.
   estimate_parasitics -placement
   read_mode func
