@@ -3,7 +3,7 @@ Design review
 =============
 
 The plan has two design reviews, each of which reported only faults shown with a concrete case: the first gave
-DR1 to DR12, the second SR1 to SR5. A read of the third routed database and its scripts gave TR1 to TR8. The fixes are in the RSB specification and the RSB interface. Each row names
+DR1 to DR12, the second SR1 to SR5. A read of the third routed database and its scripts gave TR1 to TR8; TR9 and TR10 were found in runs route_fourth and route_fifth. The fixes are in the RSB specification and the RSB interface. Each row names
 the test or run that covers it.
 
 ====  ========  ========================================  ======================================  ==============================
@@ -77,13 +77,13 @@ SR5   high      Accepting -50 ps at placement, with 50    Handled by placement t
                 to 75 ps still to come from the tree,     on paths between group muxes and +30    make place, run place_second
                 ends at -100 to -125 ps between groups.   ps elsewhere.                           (worst +85.9 ps between
                                                                                                   groups, +6.4 ps within one)
-TR1   high      The trunk ran from the west pin to the    Mux cluster at the band's middle,       scripts/clock_report.tcl after
-                centre of all sinks and back out to each  trunk of three BUFx16f, equal spines    the balance stage (make
-                group mux; the mux took about 100 ps;     to the group centres, a 2W2S rule on    clock-balance) and on the final
-                no rule on the clock nets; the trees      the trunk, and a balance stage that     database, run route_fourth
-                were built apart and the gate copies      pads early leaves in capture mode
-                trailed by a gate delay: 156.0 ps of
-                skew at SS, 77.9 ps of port skew.
+TR1   high      The trunk ran from the west pin to the    Mux cluster at the band's middle,       scripts/clock_report.tcl by
+                centre of all sinks and back out to each  trunk of three BUFx16f, equal spines    group with root-to-mux and
+                group mux; the mux took about 100 ps; no  to the group centres, a 2W2S rule on    mux-to-leaf parts, runs
+                rule on the clock nets; the trees were    the trunk, and a balance stage that     route_fourth, route_fifth and
+                built apart and the gate copies trailed   pads early leaves on func arrivals (in  release_1_0
+                by a gate delay: 156.0 ps of skew at SS,  capture, group 0 came out about 35 ps
+                77.9 ps of port skew.                     late in func, run route_fourth).
 TR2   high      Nothing held the bank-port registers at   Bank-port registers set FIRM in a box   run route_fourth (layout and
                 their channel mouths; the east group's    below each channel mouth during global  clock pictures); regions for
                 sinks spread over 170 x 250 um.           placement; central-gap sinks get their  ingest and the detector port
@@ -93,10 +93,16 @@ TR3   medium    The hold share counted only cells named   Each stage tags the ce
                 hold*, leaving out eco_hold_* and the     hold; the check counts tags, HB         with tagged cells under another
                 scan_en delay chain. HB cells were        masters and hold names; HB cells are    prefix fails), run
                 barred, so hold used BUFx2 stacks.        freed; margin 5 ps.                     route_fourth
-TR4   high      scan_en in capture started near -568 ps   The scan_en root delay is sized on all  4_5_capture.log of run
-                of hold at every SE pin; 1.29 ns slew at  SE pins at both corners (5 HB4 cells);  route_fourth; sign-off
-                974 clock-gate SE pins.                   repair_design buffers scan_en with its  electrical check
-                                                          case analysis lifted.
+TR4   high      scan_en in capture started near -568 ps   The scan_en root delay is sized on all  4_5_capture.log; sign-off
+                of hold at every SE pin; 1.29 ns slew at  SE pins at both corners (5 HB4 cells);  electrical check, runs
+                974 clock-gate SE pins.                   repair_design buffers scan_en with its  signoff_route_fourth,
+                                                          case analysis lifted and a 15% slew     route_fifth and release_1_0
+                                                          margin; each ECO round opens with
+                                                          repair_design on sign-off's
+                                                          parasitics. Still open: nets of 38 to
+                                                          73 SE loads stay slow at their far
+                                                          pins through the wire (428 ps), which
+                                                          repair_design does not see.
 TR5   high      The ECO extracted one corner for all and  ECO rounds read sign-off's SS and FF    make eco (eco_N/misses.txt),
                 routed the whole block again, so          parasitics, route only changed nets,    run route_fourth
                 sign-off saw -3.0 ps setup and -5.0 ps    and check again, up to three rounds.
@@ -111,4 +117,13 @@ TR7   low       Records gave figures without the run or   Each figure in the REA
 TR8   low       The layout picture was a small grey       Colour picture by unit with labelled    make pictures, runs/pictures
                 density view.                             macros, pin sides and scale; a clock
                                                           picture by arrival at SS.
+TR9   high      ECO hold cells stood at their cell's      Each ECO hold cell stands at its pin's  sign-off electrical check,
+                origin; at a macro that is up to 100 um   centre; legalization lets resized       runs route_fifth and
+                from the pin, and an HB1 there drove the  cells move.                             release_1_0 (no HB output
+                wire at 455 ps (run route_fourth).                                                among the slew misses)
+TR10  medium    ECO routing stopped with DRT-1231 (an SE  eco_route.tcl catches DRT-1231, takes   5_eco_1_route.log of run
+                pin without an access point among the     every wire off and routes the block     release_1_0
+                wires left in place), and routing again   again from a full global route.
+                on the kept guides stalled at 189
+                markers (run route_fifth).
 ====  ========  ========================================  ======================================  ==============================

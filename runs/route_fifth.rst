@@ -49,3 +49,10 @@ ECO check 2 (sign-off)      on that database: capture FF hold -4.1 ps at 2 endpo
 
 The second fallback, a full global route and then the detailed route (commit d588de5), is what the release run
 used.
+
+A second trial on the same build folder (NUM_CORES=6, from the capture stage on) tried a split of scan_en leaves in
+the capture session: every net whose loads are all SE pins got one BUFx4f for each 20 um square of its loads, 165
+buffers on 48 nets. Its routed database, before any ECO, still read 145 slew pins at SS in a parasitics and
+electrical check of the sign-off command (worst 446 ps at a logic pin, 402 ps at a clock-gate SE pin of the
+coefficient bank, 411 ps at FF at detector-port SE pins), because the nets that mix SE pins with other loads were
+left whole. The change was therefore not kept; it is listed as the next step for the scan_en slew in the README.
