@@ -354,10 +354,12 @@ The clock network is built in four parts, from the pins to the sinks:
 The trunk, the feeds and the spines have a non-default rule of twice the width and twice the spacing on M4 to M7.
 The router places them on those layers as it finds best; no layer is forced.
 
-A balance step follows. With every group on scan_clk_0, as in capture, the mean arrival at the SS corner is taken
-for each leaf net, with macro clock pins as sinks. The target is the 95th percentile of the core leaves' means,
-and each leaf that is early by three quarters of a buffer delay or more gets a BUFx4 at its driver, round by round.
-The balance covers the parts below the muxes, which are the same in every mode, so it balances func and bist too.
+A balance step follows. With every group on core_clk, as in func, the mean arrival at the SS corner is taken for
+each leaf net, with macro clock pins as sinks. The target is the 95th percentile of the leaves' means, and each
+leaf that is early by three quarters of a buffer delay or more gets a pad buffer at its driver, round by round: a
+BUFx4, or the leaf driver's own buffer where that is stronger, so that the pad drives the leaf as the driver did.
+In capture group 0 then arrives about 35 ps after the others (inferred from run route_fourth's figures by group,
+not measured), through its mux's longer scan_clk_0 path, which hold repair in capture covers. Balancing in capture, as first done, left group 0 about 35 ps late in func (run route_fourth).
 
 =========================================  ==================  ===============================================
 segment (SS, placement estimate)           length (um)         budget
@@ -381,10 +383,12 @@ Three designs have been built and measured on the final database. The first (run
 its group's centre and delay chains in front of the muxes and inside the trees to balance the clock-gate branches:
 716.7 ps of insertion and 215.1 ps of skew at SS. The second (run route_third) copied each clock gate per cluster of
 flops, fed each mux from a trunk ending at the centre of all sinks, and balanced nothing between groups: 484.5 ps
-and 156.0 ps at SS, 364.0 ps and 137.4 ps at FF. The present one, the third (run route_fourth), gives 404.8 ps and
-86.3 ps at SS and 288.0 ps and 70.7 ps at FF, so FF meets both limits and SS misses both. At SS the trunk takes
-about 100 ps, the mux about 40 ps and the spine about 70 ps before the tree starts, and group 0 arrives about 30 ps
-after groups 1 and 2 in func, while the balance evened them in capture, whose path through the muxes differs.
+and 156.0 ps at SS, 364.0 ps and 137.4 ps at FF. The third (run route_fourth) gave 404.8 ps and 86.3 ps at SS and
+288.0 ps and 70.7 ps at FF; group 0 arrived about 30 ps after groups 1 and 2 in func, because the balance evened
+the groups in capture, whose path through the muxes differs. The same design balanced on func arrivals (release run)
+gives 392.8 ps and 61.8 ps at SS and 283.2 ps and 58.9 ps at FF: skew is met at both corners, and the SS insertion
+misses by 43 ps. At SS the pin to the mux output takes about 124 ps (trunk and mux) and the mux to the leaf about
+225 ps on average (spine, tree and pad), against the 140 ps and 215 ps of the budget above.
 
 Pipeline latencies
 ==================

@@ -1,0 +1,103 @@
+Release run: make signoff from a clean checkout
+===============================================
+
+``make NUM_CORES=8 -k signoff SIGNOFF_FLAGS=--record`` was started at 01:17 UTC on 2026-12-23 on a fresh clone of
+commit 7b0d04d with an empty build folder. Every stage, synthesis included, ran at NUM_CORES=8 from the frozen RTL
+of commit 2d38d63. The run was not one unbroken make invocation; what happened, in order:
+
+1. The first ECO round's detailed route stopped with DRT-1231. The fallback was added (commit 28d7d8d) and pulled
+   into the clone before the round's routing step ran.
+2. That fallback (every wire off, routing again on the kept guides) was found, in the trial run route_fifth, to stall
+   at 189 markers while the release run's own round 1 was in it; the full global route was added to it (commit d588de5). make was stopped, the clone pulled, and
+   make run again in the same build folder, which redid ECO round 1 only (every earlier stage: "inputs unchanged").
+   Round 1 with that fallback also stalled at 189 markers (a short, spacing and end-of-line cluster around the mux
+   cluster, 64 iterations) and wrote its database with them.
+3. Round 2's first detailed route stopped with DRT-0229 ("genGuides_split split_indices is empty on M2"). The
+   fallback was extended to it (commit f6f2665), make was stopped, the clone pulled, and make run again with
+   ``-o build/flow/stamps/eco-1``, so that round 1's database (kept, through the hard link that ECO check 2 holds) was
+   not made again. Round 1 had met DRT-1231, not DRT-0229, so the later script would have taken the same path. A make
+   invocation before that one, given the -o path in another spelling, began round 1 again and removed 5_eco_1.odb
+   before it was stopped; the file was restored from that hard link and the round's stamp file was rewritten by
+   hand, so that ECO check 2 ran again on the same database (with the same result, 4 items).
+   Round 2's full global and detailed route ended with 0 markers, round 3's incremental route too.
+4. Commit 14b19f4, between d588de5 and f6f2665, changed only the pending list (the clock-slew row taken off and the
+   electrical row rewritten); the list is no flow input.
+
+The sign-off command ran on the clone at commit f6f2665. A rebuild of commit f6f2665 from a clean checkout at 8
+threads takes the same stages with the same inputs; it was not run a second time.
+
+.. image:: pictures/release_1_0.png
+
+.. image:: pictures/release_1_0_clock.png
+
+The clock picture (scripts/clock_picture.tcl) now takes its sinks from scripts/clock_sinks.tcl, as the clock report
+does, and shows the same 9,149 sinks and the same spread (61.8 ps at SS).
+
+Stages
+------
+
+==========================  ==========================================================================================
+stage                       result
+==========================  ==========================================================================================
+synthesis                   57,336 cells, 49,049.7 um2 (Yosys report)
+balance                     517 pad buffers; func arrival at SS 371.0 to 405.0 ps (placement estimate)
+func repair                 func at SS -1,306.7 ps before repair_design (80 slew violations, 161 buffers), +5.0 ps
+                            after; 1,348 hold cells
+shift, capture hold         29 and 165 hold cells; 5 scan_en delay cells, worst SE hold +19.2 ps
+global route                0 overflow, 734,913 um; func at SS -141.1 ps, +3.1 ps after repair; 380 hold cells
+detailed route              0 violations, 629,355 um
+ECO check 1 (sign-off)      10 slack items miss: func SS setup -61.1 ps (20 endpoints), capture FF hold -56.7 ps
+ECO round 1                 slew session 69 buffers; 81 threshold swaps and 13 hold cells (func), 62 hold cells at 54
+                            endpoints (capture), 24 scan_out port buffers (shift); DRT-1231, full global and detailed
+                            route: 189 markers left
+ECO check 2 (sign-off)      4 items miss: FF hold -3.8 ps (func, bist, shift), -4.9 ps (capture)
+ECO round 2                 slew session 31 buffers; 10 hold cells (func), 62 (capture); DRT-0229, full global route
+                            (0 overflow) and detailed route: 0 markers
+ECO check 3 (sign-off)      4 items miss: FF hold -4.8 ps in each mode (3 endpoints)
+ECO round 3                 slew session 26 buffers; 8 threshold swaps and 10 hold cells (func), 7 (capture);
+                            incremental route of 85 nets: 0 markers, 630,025 um
+==========================  ==========================================================================================
+
+The make target runs no check after the last round; the sign-off run below is the judge of the final database.
+
+Own checks (make own-checks, run beside the sign-off run at NUM_CORES=4)
+-------------------------------------------------------------------------
+
+======================================  ============================================================================
+check                                   result
+======================================  ============================================================================
+cell shares (scripts/cell_shares.tcl)   60,371 cells routed, SLVT 7.8% (4,727), hold cells 2.2% of cell area (2,092
+                                        cells, 194.7 um2), cell area 8,797.1 um2, utilization 53.6%: PASS
+clock (scripts/clock_report.tcl)        SS: 392.8 ps insertion (limit 350, not met), 61.8 ps skew (met); FF: 283.2
+                                        ps, 58.9 ps (met). FAIL on the SS insertion
+shift simulation (tests/scan/run.sh)    24 chains, 9,286 flops, 27,858 bits, 0 mismatches; the broken-protocol run
+                                        fails with 2,454 mismatches, as it must
+shift IR (scripts/ir_shift.tcl)         21.15 mW; VDD 0.50% (3.17 mV), VSS 0.54% (3.39 mV); at 1.25 times 0.63% and
+                                        0.67% (limit 3%): PASS
+scan groups                             -0.46%, +0.47%, -0.01% from a third; chains of 385 to 391: PASS
+shift links                             9,262 links, 0 across groups; worst link hold +27.6 ps at SS, +5.9 ps at FF:
+                                        PASS
+four-state                              no control output unknown from reset on; the run without resets fails: PASS
+======================================  ============================================================================
+
+Clock insertion by group at SS (final extraction)::
+
+    core_clk_g0: 3087 sinks, 332.5 / 348.5 / 377.7 ps, skew 45.3 ps; root to mux 123.7 ps, mux to leaf 208.7 / 224.8 / 254.0 ps
+    core_clk_g1: 2961 sinks, 337.1 / 358.4 / 392.8 ps, skew 55.8 ps; root to mux 124.5 ps, mux to leaf 212.5 / 233.9 / 268.3 ps
+    core_clk_g2: 3101 sinks, 331.1 / 343.3 / 371.0 ps, skew 39.9 ps; root to mux 123.7 ps, mux to leaf 207.3 / 219.6 / 247.3 ps
+
+and at FF::
+
+    core_clk_g0: 3087 sinks, 225.5 / 240.4 / 268.8 ps, skew 43.2 ps; root to mux 85.0 ps, mux to leaf 140.5 / 155.4 / 183.7 ps
+    core_clk_g1: 2961 sinks, 230.6 / 244.3 / 283.2 ps, skew 52.6 ps; root to mux 85.4 ps, mux to leaf 145.3 / 159.0 / 197.9 ps
+    core_clk_g2: 3101 sinks, 224.3 / 236.8 / 265.8 ps, skew 41.5 ps; root to mux 84.9 ps, mux to leaf 139.4 / 151.9 / 180.9 ps
+
+Macro clock pins arrive from 351.4 to 366.8 ps at SS. Against route_fourth (404.8 ps, 86.3 ps at SS) the balance on
+func arrivals took the skew under its limit; the insertion stays about 43 ps over, in the trunk and mux (about 124
+ps) and the spine and tree below the mux (about 225 ps on average).
+
+Sign-off
+--------
+
+The whole sign-off run had not ended when this record was first committed; its verdict lines follow in the next
+revision of this record.
