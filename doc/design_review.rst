@@ -81,7 +81,7 @@ TR1   high      The trunk ran from the west pin to the    Mux cluster at the ban
                 centre of all sinks and back out to each  trunk of three BUFx16f, equal spines    group with root-to-mux and
                 group mux; the mux took about 100 ps; no  to the group centres, a 2W2S rule on    mux-to-leaf parts, runs
                 rule on the clock nets; the trees were    the trunk, and a balance stage that     route_fourth, route_fifth and
-                built apart and the gate copies trailed   pads early leaves on func arrivals (in  release_1_0
+                built apart and the gate copies trailed   pads early leaves on func arrivals (in  release run
                 by a gate delay: 156.0 ps of skew at SS,  capture, group 0 came out about 35 ps
                 77.9 ps of port skew.                     late in func, run route_fourth).
 TR2   high      Nothing held the bank-port registers at   Bank-port registers set FIRM in a box   run route_fourth (layout and
@@ -96,7 +96,7 @@ TR3   medium    The hold share counted only cells named   Each stage tags the ce
 TR4   high      scan_en in capture started near -568 ps   The scan_en root delay is sized on all  4_5_capture.log; sign-off
                 of hold at every SE pin; 1.29 ns slew at  SE pins at both corners (5 HB4 cells);  electrical check, runs
                 974 clock-gate SE pins.                   repair_design buffers scan_en with its  signoff_route_fourth,
-                                                          case analysis lifted and a 15% slew     route_fifth and release_1_0
+                                                          case analysis lifted and a 15% slew     route_fifth and release run
                                                           margin; each ECO round opens with
                                                           repair_design on sign-off's
                                                           parasitics. Still open: nets of 38 to
@@ -119,10 +119,10 @@ TR8   low       The layout picture was a small grey       Colour picture by unit
                                                           picture by arrival at SS.
 TR9   high      ECO hold cells stood at their cell's      Each ECO hold cell stands at its pin's  sign-off electrical check,
                 origin; at a macro that is up to 100 um   centre; legalization lets resized       runs route_fifth and
-                from the pin, and an HB1 there drove the  cells move.                             release_1_0 (no HB output
+                from the pin, and an HB1 there drove the  cells move.                             release run (no HB output
                 wire at 455 ps (run route_fourth).                                                among the slew misses)
 TR10  medium    ECO routing stopped with DRT-1231 (an SE  eco_route.tcl catches DRT-1231, takes   5_eco_1_route.log of run
-                pin without an access point among the     every wire off and routes the block     release_1_0
+                pin without an access point among the     every wire off and routes the block     release run
                 wires left in place), and routing again   again from a full global route.
                 on the kept guides stalled at 189
                 markers (run route_fifth).
