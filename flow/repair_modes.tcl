@@ -6,6 +6,45 @@ set mode $::env(MODE)
 read_mode $mode
 set_cell_choice
 
+# The nets of the scan_en tree: from the port through buffers, inverters and delay cells.
+proc scan_en_nets {block} {
+  set found {}
+  set queue [list [[$block findBTerm scan_en] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+        foreach out [[$iterm getInst] getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Cuts a list of {item x y} into the given number of groups by location: each cut goes across the longer side of the
+# list's box, and the two parts take items in proportion to the groups that each is given.
+proc split_by_location {items groups} {
+  if {$groups <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+  set first [expr {$groups / 2}]
+  set count [expr {int(round([llength $items] * double($first) / $groups))}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$count - 1}]] $first] \
+    [split_by_location [lrange $sorted $count end] [expr {$groups - $first}]]]
+}
+
 # HOLD IN ONE MODE
 # One session holds one mode's constraints. Shift times the chain links and the scan ports against the three shift
 # clocks, capture times the ring flops against the core flops on one clock, and neither shows in func.
@@ -39,6 +78,50 @@ if {$mode eq "capture"} {
   }
   tag_hold_cells scan_en $before
   puts [format "scan_en delay cells: %d, worst SE hold slack %.1f ps" $stage $worst]
+
+  # SCAN ENABLE LEAVES
+  # placement's repair_design leaves the scan_en tree with about 140 nets of 50 to 100 SE pins each. On the routed
+  # wire, the far pins of the largest of them were slow (up to 468 ps against the 320 ps limit at SS, with a BUFx24
+  # driving at about 30 ps, release run), which repair_design, on its placement estimate, does not see. Each scan_en
+  # net with more than 24 SE pins therefore gets a leaf level: its SE pins are cut by location into the fewest groups
+  # of at most 24 (each cut across the longer side of the group's box, sizes in proportion), and each group gets a
+  # BUFx4f at its centre. Other loads of the net stay where they are.
+  set se_limit 24
+  set scan_nets [scan_en_nets $block]
+  set leaf_nets 0
+  set leaf_buffers 0
+  foreach net $scan_nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SE"} {
+        set box [$iterm getBBox]
+        lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+      }
+    }
+    if {[llength $loads] <= $se_limit} {
+      continue
+    }
+    incr leaf_nets
+    set groups [expr {([llength $loads] + $se_limit - 1) / $se_limit}]
+    foreach group [split_by_location $loads $groups] {
+      set sx 0.0
+      set sy 0.0
+      set pins {}
+      foreach load $group {
+        lassign $load iterm x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        lappend pins [sta::find_pin "[[$iterm getInst] getName]/SE"]
+      }
+      set units [$block getDbUnitsPerMicron]
+      set location [list [expr {$sx / [llength $group] / $units}] [expr {$sy / [llength $group] / $units}]]
+      insert_buffer -load_pins $pins -buffer_cell BUFx4f_ASAP7_75t_R -location $location \
+        -buffer_name scan_en_leaf_$leaf_buffers -net_name scan_en_leaf_net_$leaf_buffers
+      incr leaf_buffers
+    }
+  }
+  estimate_parasitics -placement
+  puts "scan_en leaves: $leaf_buffers buffers on $leaf_nets of [llength $scan_nets] scan_en nets"
   report_mode "$mode after the scan_en delay"
 }
 
