@@ -17,6 +17,7 @@ route_third            2d38d63      routed, GDS     6           -3.0 / -3.0 (SS)
 route_fourth           2d38d63      routed, GDS     6           +4.3 / 0 (SS)        = func             +1.1 (FF)   0           0 (sign-off)     8,710
 route_fifth            2d38d63      ECO round 1     6           -61.1 / -394.9 (SS)  = func             -56.7 (FF)  0           189 (ECO 1)      not counted
 release run            2d38d63      routed, GDS     6           +18.8 / 0 (SS)       = func             +3.4 (FF)   0           0 (sign-off)     8,797
+route_sixth            2d38d63      routed          6           +5.0 / 0 (SS, est.)  = func             +5.0 (FF)   0           0 (router)       not counted
 =====================  ===========  ==============  ==========  ===================  =================  ==========  ==========  ===============  ================
 
 Routed rows give sign-off's slack after the ECO stage where a whole sign-off run exists (route_third), else the
@@ -25,4 +26,6 @@ FAIL on route_third) and signoff_route_fourth (SIGNOFF FAIL on route_fourth, on 
 the open slew items; the pending list now holds only what still fails). route_fourth's cell area is sign-off's.
 route_fifth's slack is the sign-off check before its first ECO round, at which it was stopped. The release run
 (runs/release_run.rst, make signoff from a clean checkout, flow scripts of commit f6f2665) has a whole sign-off run
-of its own: SIGNOFF OPEN, 26 passed, electrical open; its cell area is sign-off's.
+of its own: SIGNOFF OPEN, 26 passed, electrical open; its cell area is sign-off's. route_sixth (runs/route_sixth.rst)
+is the scan_en leaf trial, judged on its routed database by the sign-off command's electrical check; its slack is the
+second func session's placement estimate.

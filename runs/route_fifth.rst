@@ -4,7 +4,7 @@ Fifth routed database (trial): balance on func arrivals, slew margins, ECO slew 
 The frozen RTL (commit 2d38d63) with the flow scripts of commit 7b0d04d, at NUM_CORES=8, in the working build
 folder: the stages through placement were kept from the route_fourth build (their inputs were unchanged), and every
 stage from the scan stitch on ran again. The run was stopped in the first ECO round, and its stages were repeated
-identically by the release run (runs/release_1_0.rst), which is the record of the resulting database. This record
+identically by the first release run (runs/release_run.rst), which is the record of the resulting database. This record
 keeps what the trial found.
 
 What changed and why
