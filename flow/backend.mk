@@ -31,16 +31,16 @@ $(STAMPS)/tree: $(STAMPS)/stitch flow/cts.tcl flow/scan_description.tcl $(BACKEN
 $(STAMPS)/balance: $(STAMPS)/tree flow/balance.tcl $(BACKEND_SETUP) $(MODE_SDC) FORCE | $(BUILD)/logs
 	$(call openroad_stage,flow/balance.tcl,$(BUILD)/4_1_tree.odb,$(BUILD)/4_2_balance.odb,4_2_balance)
 
-$(STAMPS)/repair-func: $(STAMPS)/balance flow/repair_modes.tcl $(BACKEND_SETUP) $(MODE_SDC) FORCE | $(BUILD)/logs
+$(STAMPS)/repair-func: $(STAMPS)/balance flow/repair_modes.tcl flow/load_split.tcl $(BACKEND_SETUP) $(MODE_SDC) FORCE | $(BUILD)/logs
 	$(call openroad_stage,flow/repair_modes.tcl,$(BUILD)/4_2_balance.odb,$(BUILD)/4_3_func.odb,4_3_func,MODE=func)
 
-$(STAMPS)/hold-shift: $(STAMPS)/repair-func flow/repair_modes.tcl $(BACKEND_SETUP) $(MODE_SDC) FORCE | $(BUILD)/logs
+$(STAMPS)/hold-shift: $(STAMPS)/repair-func flow/repair_modes.tcl flow/load_split.tcl $(BACKEND_SETUP) $(MODE_SDC) FORCE | $(BUILD)/logs
 	$(call openroad_stage,flow/repair_modes.tcl,$(BUILD)/4_3_func.odb,$(BUILD)/4_4_shift.odb,4_4_shift,MODE=shift)
 
-$(STAMPS)/hold-capture: $(STAMPS)/hold-shift flow/repair_modes.tcl $(BACKEND_SETUP) $(MODE_SDC) FORCE | $(BUILD)/logs
+$(STAMPS)/hold-capture: $(STAMPS)/hold-shift flow/repair_modes.tcl flow/load_split.tcl $(BACKEND_SETUP) $(MODE_SDC) FORCE | $(BUILD)/logs
 	$(call openroad_stage,flow/repair_modes.tcl,$(BUILD)/4_4_shift.odb,$(BUILD)/4_5_capture.odb,4_5_capture,MODE=capture)
 
-$(STAMPS)/cts: $(STAMPS)/hold-capture flow/repair_modes.tcl $(BACKEND_SETUP) $(MODE_SDC) FORCE | $(BUILD)/logs
+$(STAMPS)/cts: $(STAMPS)/hold-capture flow/repair_modes.tcl flow/load_split.tcl $(BACKEND_SETUP) $(MODE_SDC) FORCE | $(BUILD)/logs
 	$(call openroad_stage,flow/repair_modes.tcl,$(BUILD)/4_5_capture.odb,$(BUILD)/4_cts.odb,4_6_func,MODE=func)
 
 $(STAMPS)/clock-balance: $(STAMPS)/balance scripts/clock_report.tcl scripts/clock_sinks.tcl $(BACKEND_SETUP) $(MODE_SDC) FORCE | $(BUILD)/logs

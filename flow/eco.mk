@@ -8,7 +8,7 @@
 # last round is the ECO's own result; slew is judged by the sign-off run that follows, since the command's
 # electrical check added about 25 minutes to each check (12 sessions, one after another).
 ECO_MODES = slew func bist capture shift
-ECO_INPUTS = flow/eco.tcl flow/eco_route.tcl $(BACKEND_SETUP) $(MODE_SDC)
+ECO_INPUTS = flow/eco.tcl flow/eco_route.tcl flow/load_split.tcl $(BACKEND_SETUP) $(MODE_SDC)
 ECO_CHECK_INPUTS = $(SIGNOFF_CONFIG) $(MODE_SDC)
 
 .PHONY: eco-report

@@ -1,4 +1,5 @@
 source flow/backend_setup.tcl
+source flow/load_split.tcl
 read_stage
 set_rc
 set_cell_choice
@@ -136,6 +137,74 @@ if {$mode eq "slew"} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin 15 -cap_margin 10
   puts "ECO slew: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added by repair_design"
+
+  # LOAD SPLIT
+  # repair_design buffers on its own estimate of the new wires and leaves some nets over the limit on the sign-off
+  # parasitics: in the second release run two functional nets, of 51 loads over 36 x 51 um (clock-gate ENA pins of
+  # realign's gate pipe) and 32 loads over 44 x 28 um, driven by a BUFx12f and a BUFx10, read up to 360 ps at their
+  # far pins. Each net with a pin still over the limit less the margin (272 ps) at either corner has its cell loads
+  # cut by location into groups of at most 12, at least two, and each group gets a BUFx4f at its centre. The cells
+  # are made in the database after all nets are found, since timing a net whose annotated pins have changed stops
+  # the session.
+  set_max_transition [expr {0.85 * 320}] [current_design]
+  set split_nets [dict create]
+  foreach corner $corners {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -max_count 100000 -scenes $corner
+    set lines [split [sta::redirect_string_end] "\n"]
+    foreach line $lines {
+      if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        puts "ECO slew: no pin named $name"
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      dict set split_nets [[$iterm getNet] getName] 1
+    }
+  }
+  set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+  set split_buffers 0
+  dict for {name _} $split_nets {
+    set net [$block findNet $name]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [$iterm getBBox]
+        lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    if {[llength $loads] < 4} {
+      puts "ECO slew: $name left to repair_design ([llength $loads] loads)"
+      continue
+    }
+    set groups [expr {max(2, ([llength $loads] + 11) / 12)}]
+    foreach group [split_by_location $loads $groups] {
+      set sx 0
+      set sy 0
+      set buffer [odb::dbInst_create $block $buffer_master eco${round}_split_$split_buffers]
+      set split [odb::dbNet_create $block eco${round}_split_net_$split_buffers]
+      foreach load $group {
+        lassign $load iterm x y
+        $iterm disconnect
+        $iterm connect $split
+        incr sx $x
+        incr sy $y
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $split
+      $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      incr split_buffers
+    }
+    puts "ECO slew: $name, [llength $loads] loads split into $groups groups"
+  }
+  puts "ECO slew: $split_buffers buffers on [dict size $split_nets] nets over the limit less the margin"
   finish_session $cells_before $before
   exit
 }
