@@ -61,8 +61,15 @@ foreach end [find_timing_paths -path_delay max -slack_max 300 -group_path_count 
 }
 
 # NET SNAPSHOT
-# A net whose pins change or whose cells move loses its wires in the routing step that follows. A threshold swap
-# keeps the footprint, so it changes no wire.
+# A net whose pins change, whose cells move or whose cells change footprint loses its wires in the routing step that
+# follows. A threshold swap keeps the footprint, so it changes no wire; a resize moves the pins within the cell. In
+# the second release run repair_design resized an AO21x1 to an AO21x2 in place, its net kept the wires that led to
+# the old output pin, and sign-off's lvs found the net open.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] {} name
+  return $name
+}
+
 proc net_pins {block} {
   set pins [dict create]
   foreach net [$block getNets] {
@@ -72,7 +79,8 @@ proc net_pins {block} {
     set entries {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend entries "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+      set place "[join [$inst getLocation] ,]:[footprint [$inst getMaster]]"
+      lappend entries "[$inst getName]/[[$iterm getMTerm] getName]@$place"
     }
     dict set pins [$net getName] [lsort $entries]
   }
