@@ -94,15 +94,18 @@ TR3   medium    The hold share counted only cells named   Each stage tags the ce
                 scan_en delay chain. HB cells were        masters and hold names; HB cells are    prefix fails), run
                 barred, so hold used BUFx2 stacks.        freed; margin 5 ps.                     route_fourth
 TR4   high      scan_en in capture started near -568 ps   The scan_en root delay is sized on all  4_5_capture.log; sign-off
-                of hold at every SE pin; 1.29 ns slew at  SE pins at both corners (5 HB4 cells);  electrical check, runs
-                974 clock-gate SE pins.                   repair_design buffers scan_en with its  signoff_route_fourth,
-                                                          case analysis lifted and a 15% slew     route_fifth and release run
-                                                          margin; each ECO round opens with
-                                                          repair_design on sign-off's
-                                                          parasitics. Still open: nets of 38 to
-                                                          73 SE loads stay slow at their far
-                                                          pins through the wire (428 ps), which
-                                                          repair_design does not see.
+                of hold at every SE pin; 1.29 ns slew at  SE pins at both corners (5 HB4 cells).  electrical check, runs
+                974 clock-gate SE pins.                   The capture session gives every         route_sixth (0 SE pins over
+                                                          scan_en net of more than 24 SE pins     before the ECO; ECO trial
+                                                          BUFx4f leaves, one per location group   electrical 25 of 25) and
+                                                          of at most 24 (476 buffers on 138       release_1_0
+                                                          nets); before them, nets of 53 to 72
+                                                          SE pins behind one BUFx24 read up to
+                                                          468 ps at their far pins. Each ECO
+                                                          round opens with repair_design on
+                                                          sign-off's parasitics, then splits the
+                                                          loads of any net still over the limit
+                                                          less the margin.
 TR5   high      The ECO extracted one corner for all and  ECO rounds read sign-off's SS and FF    make eco (eco_N/misses.txt),
                 routed the whole block again, so          parasitics, route only changed nets,    run route_fourth
                 sign-off saw -3.0 ps setup and -5.0 ps    and check again, up to three rounds.
@@ -126,4 +129,10 @@ TR10  medium    ECO routing stopped with DRT-1231 (an SE  eco_route.tcl catches 
                 wires left in place), and routing again   again from a full global route.
                 on the kept guides stalled at 189
                 markers (run route_fifth).
+TR11  high      The ECO slew session resized a cell in    The snapshot holds each cell's          sign-off parasitics and lvs,
+                place (AO21x1 to AO21x2); the net         footprint too: a resize sends its nets  runs route_sixth (the open net
+                snapshot held pins and locations only,    to the routing step, a threshold swap   shown) and release_1_0
+                so the net kept wires to the old pin and  does not.
+                was open (sign-off lvs, second release
+                run).
 ====  ========  ========================================  ======================================  ==============================

@@ -55,3 +55,37 @@ balance.tcl gives each of these trunk pads a net with the same name as its buffe
 matched on the routed database. finish.tcl renames such instances before the final netlist is written, and the
 first release run's final database passed the item (0 of 61,037 nets); every ECO check of that run showed the same
 three nets. It is a naming weakness of the balance stage, listed in the README, and not a routing fault.
+
+ECO trial on the second release run's routed database
+-----------------------------------------------------
+
+The second release run (runs/release_second.rst, flow scripts of commit 465c876) ended its one ECO round with 29
+pins over the slew limit at SS, on two functional nets that the slew session's repair_design had left: net15717,
+51 loads over 36 x 51 um behind a BUFx12f repeater (15 clock-gate ENA pins of realign's gate pipe at up to 360 ps),
+and net11682, 32 loads over 44 x 28 um behind a BUFx10 (14 B1 pins at up to 337 ps). The slew session now splits
+the loads of every net with a pin still over 272 ps (the limit less the 15% margin) on the sign-off parasitics
+(commit 9ec0c6d). That session and the four mode sessions and the routing step of round 1 were run by hand, at
+NUM_CORES=8, on that run's 5_route.odb and its ECO check 1 parasitics:
+
+==========================  ==========================================================================================
+session                     result
+==========================  ==========================================================================================
+slew                        repair_design 37 buffers in 29 nets (as in the release run); load split: net15717 into 5
+                            groups and net11682 into 3, 8 BUFx4f; 79 nets to route again
+func, bist, capture, shift  105 threshold swaps and 3 hold cells (func); 57 hold cells at 49 endpoints (capture); 24
+                            scan_out port buffers (shift)
+routing                     232 nets changed; incremental route 0 violations in 16 min 19 s
+==========================  ==========================================================================================
+
+`signoff run signoff/rsb.toml --only parasitics,electrical,slack` on the result::
+
+    PASS  electrical   25 of 25 items passed, 245 s
+    FAIL  parasitics   0 of 3 items passed, 248 s
+            fail SS: 4 of 61351 loaded nets have no or partial parasitics (unrouted or open?):
+                 u_coeff_bank.g_word\[2\].staged_enable, core_clk_g2_gap15172, core_clk_g0_gap15170, core_clk_g1_gap15171
+    PASS  slack        72 of 72 items passed, 248 s
+
+u_coeff_bank.g_word[2].staged_enable is the net that the second release run's lvs found open: repair_design resized
+its driver from AO21x1 to AO21x2 in place, and the ECO's net snapshot, which held pins and cell locations only,
+did not send the net to the routing step. The snapshot now holds each cell's footprint too (commit d7b18d6). The
+three trunk pad nets are the naming weakness described above.
