@@ -18,6 +18,8 @@ route_fourth           2d38d63      routed, GDS     6           +4.3 / 0 (SS)   
 route_fifth            2d38d63      ECO round 1     6           -61.1 / -394.9 (SS)  = func             -56.7 (FF)  0           189 (ECO 1)      not counted
 release run            2d38d63      routed, GDS     6           +18.8 / 0 (SS)       = func             +3.4 (FF)   0           0 (sign-off)     8,797
 route_sixth            2d38d63      routed          6           +5.0 / 0 (SS, est.)  = func             +5.0 (FF)   0           0 (router)       not counted
+release_second          2d38d63      routed, GDS     6           +5.4 / 0 (SS)        = func             +3.5 (FF)   0           0 (router)       not counted
+release_1_0            2d38d63      routed, GDS     6           +5.4 / 0 (SS)        +9.4 / 0           +2.5 (FF)   0           0 (sign-off)     8,818
 =====================  ===========  ==============  ==========  ===================  =================  ==========  ==========  ===============  ================
 
 Routed rows give sign-off's slack after the ECO stage where a whole sign-off run exists (route_third), else the
@@ -29,3 +31,5 @@ route_fifth's slack is the sign-off check before its first ECO round, at which i
 of its own: SIGNOFF OPEN, 26 passed, electrical open; its cell area is sign-off's. route_sixth (runs/route_sixth.rst)
 is the scan_en leaf trial, judged on its routed database by the sign-off command's electrical check; its slack is the
 second func session's placement estimate.
+release_second (runs/release_second.rst, commit 465c876) read SIGNOFF FAIL on one open net; its slack is
+sign-off's. release_1_0 (runs/release_1_0.rst, commit d7b18d6) is the release: SIGNOFF PASS, 28 checks.

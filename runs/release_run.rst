@@ -26,9 +26,8 @@ of commit 2d38d63. The run was not one unbroken make invocation; what happened, 
 The sign-off command ran on the clone at commit f6f2665. A rebuild of commit f6f2665 from a clean checkout at 8
 threads takes the same stages with the same inputs; it was not run a second time.
 
-.. image:: pictures/release_1_0.png
-
-.. image:: pictures/release_1_0_clock.png
+The pictures of this run are no longer kept: runs/pictures now holds those of the release 1.0 run
+(runs/release_1_0.rst).
 
 The clock picture (scripts/clock_picture.tcl) now takes its sinks from scripts/clock_sinks.tcl, as the clock report
 does, and shows the same 9,149 sinks and the same spread (61.8 ps at SS).

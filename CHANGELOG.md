@@ -1,14 +1,17 @@
 # Changelog
 
-## Unreleased: release candidate for 1.0
+## 1.0 (commit d7b18d6)
 
-Version 1.0 is not marked yet. The release run (runs/release_run.rst) is `make signoff` from a clean checkout of
-the flow scripts of commit f6f2665 on the RTL of commit 2d38d63, and its whole sign-off reads SIGNOFF OPEN: 26
-checks passed, electrical open on its pending row, nothing failed. 1.0 waits for the electrical slew at the scan_en
-SE pins (147 pins at SS, worst 468 ps against 320 ps) to be met or to stand after three attempts, and for a release
-run that is one unbroken make invocation.
+Release 1.0 is commit d7b18d6, RTL of commit 2d38d63. Its clean-checkout `make NUM_CORES=8 -k signoff
+SIGNOFF_FLAGS=--record` (runs/release_1_0.rst) reads SIGNOFF PASS: 28 checks passed, nothing open or failed. One own
+check misses its limit and stands in signoff/pending after three clock designs, as the requirements allow: core_clk
+insertion at SS, 394.6 ps against 350 ps. The block is therefore not signed off in full.
 
-What a 1.0 would hold:
+Since the first release run: scan_en leaves in the capture session (every scan_en net of more than 24 SE pins cut
+by location, 476 BUFx4f), a load split in each ECO slew session for nets still over the slew limit on the sign-off
+parasitics, and the cell footprint in the ECO's net snapshot, so that a resized cell's net is routed again.
+
+What 1.0 holds:
 - RTL of the RSB, frozen at commit 2d38d63: two readers' sample banks on twelve fakeram7_2048x39 macros, timing
   words on two fakeram_256x64 macros, realign with a 6-tap fractional-delay filter, the detector read port with
   redetect, the ring node with its registers, staggered-shift scan in 24 chains and three groups, and a March C-
@@ -23,8 +26,8 @@ What a 1.0 would hold:
 - Records of every routed run and sign-off run in runs/, the specification, interface, design review, test plan and
   integration notes in doc/.
 
-Figures of the release run: every setup and hold item met in four modes at SS, TT and FF (worst setup +18.8 ps,
-worst hold +3.4 ps); clock skew 61.8 ps at SS and 58.9 ps at FF, insertion 392.8 ps at SS (limit 350 ps, open) and
-283.2 ps at FF; clock slew 55.2 ps and port skew 13.4 ps; IR 1.60% VDD and 1.36% VSS at the workload (89.12 mW),
-0.63% and 0.67% in shift at 1.25 times; SLVT 7.8% of cells, hold cells 2.2% of cell area; 60,371 cells, 53.6%
-utilization.
+Figures of the release 1.0 run: every setup and hold item met in four modes at SS, TT and FF (worst setup +5.4 ps,
+worst hold +2.5 ps); electrical 25 of 25; clock skew 68.8 ps at SS and 64.8 ps at FF, insertion 394.6 ps at SS
+(limit 350 ps, open) and 285.3 ps at FF; clock slew 55.2 ps and port skew 12.6 ps; IR 1.60% VDD and 1.37% VSS at the
+workload (89.12 mW), 0.63% and 0.67% in shift at 1.25 times; SLVT 7.8% of cells, hold cells 2.1% of cell area;
+60,685 cells, 53.7% utilization.

@@ -2,26 +2,26 @@
 
 The RSB holds both readers' samples of the latest sectors of a TDMR read channel, realigns reader B to reader A with
 a 6-tap fractional-delay filter, and lets the detector reread a failed sector once per iteration while later sectors
-keep landing. It is one flat block in ASAP7 at 1.0 GHz, with about 57,000 standard cells after synthesis (60,371
-routed after scan, the clock tree, repair and the ECO, release run), twelve fakeram7_2048x39 sample macros and two
+keep landing. It is one flat block in ASAP7 at 1.0 GHz, with about 57,000 standard cells after synthesis (60,685
+routed after scan, the clock tree, repair and the ECO, release 1.0 run), twelve fakeram7_2048x39 sample macros and two
 fakeram_256x64 timing macros, staggered-shift scan in 24 chains and three groups, and a March C- memory BIST. The
 specification is doc/plan.rst (with the floorplan and clocking) and doc/interface.rst (ports, registers and every
 ordering rule); doc/design_review.rst and doc/test_plan.rst say what covers what.
 
 ![routed RSB](runs/pictures/release_1_0.png)
 
-The picture is the final database of the release run (runs/release_run.rst: `make signoff` from a clean checkout,
-RTL of commit 2d38d63, flow scripts of commit f6f2665), drawn by scripts/layout_picture.tcl: the macro row along the
+The picture is the final database of the release 1.0 run (runs/release_1_0.rst: `make signoff` from a clean
+checkout, RTL of commit 2d38d63, flow scripts of commit d7b18d6), drawn by scripts/layout_picture.tcl: the macro row along the
 north edge labelled by slot, bank and pair, the cells coloured by unit, the bank ports in rows below the pin
 channels, realign and the coefficient bank in the middle of the band, and the central gap above it.
 runs/pictures/release_1_0_clock.png shows the clock sinks by arrival at SS.
 
-**Status: not signed off.** `make signoff` ran from a clean checkout (runs/release_run.rst, flow scripts of commit
-f6f2665): its whole `signoff run signoff/rsb.toml` reads **SIGNOFF OPEN**, 26 checks passed, electrical open on its
-pending row, nothing failed. Every setup and hold item passes in func, bist, shift and capture at SS, TT and FF;
-clocks (slew and port skew), drc, lvs, ir, gatesim (BIST with planted stuck cells on the final netlist among it),
-coverage and mutants pass. Open: slew at 147 scan_en SE pins at SS (worst 468 ps against 320 ps), and the own clock
-check's SS insertion (392.8 ps against 350 ps; skew 61.8 ps meets 80 ps). Release 1.0 is not marked (see below).
+**Release 1.0** is commit d7b18d6 (figures from its clean-checkout `make signoff`, runs/release_1_0.rst). Its whole
+`signoff run signoff/rsb.toml` reads **SIGNOFF PASS**: 28 checks passed, nothing open or failed. Every setup and hold
+item passes in func, bist, shift and capture at SS, TT and FF; electrical, clocks, drc, lvs, routing, ir, gatesim,
+coverage and mutants pass. **Status: not signed off** in full, because one own check misses its limit: core_clk
+insertion at SS is 394.6 ps against 350 ps (skew 68.8 ps meets 80 ps; FF 285.3 / 64.8 ps meets both). It has had
+three clock designs and stands in signoff/pending with its figure and cause, as the requirements allow.
 
 **RTL freeze** is declared at commit 2d38d63 (runs/rtl_freeze.rst): 57,336 cells and 49,049.7 um2 after synthesis
 as ORFS's Yosys report counts them, and the outline from 53% utilization at an aspect ratio of 1.5: core
@@ -29,34 +29,34 @@ as ORFS's Yosys report counts them, and the outline from 53% utilization at an a
 
 ## Targets and results
 
-The figures are those of the release run (runs/release_run.rst) on the RTL of commit 2d38d63 and the flow scripts of
-commit f6f2665; each row names the tool that counted the figure. Own checks ran with `make own-checks`, the rest is
-the whole `signoff run signoff/rsb.toml` of that run.
+The figures are those of the release 1.0 run (runs/release_1_0.rst) on the RTL of commit 2d38d63 and the flow
+scripts of commit d7b18d6; each row names the tool that counted the figure. Own checks ran with `make own-checks`, the
+rest is the whole `signoff run signoff/rsb.toml` of that run.
 
 | target | limit | result | counted by |
 |---|---|---|---|
-| cells | 48,000 planned (locked bar 96,000) | 57,336 after synthesis; 60,371 standard cells routed, taps and fill left out | Yosys report; scripts/cell_shares.tcl |
+| cells | 48,000 planned (locked bar 96,000) | 57,336 after synthesis; 60,685 standard cells routed, taps and fill left out | Yosys report; scripts/cell_shares.tcl |
 | TAPS | 6 to 10, nearest 48,000 cells | 6 (8 taps gave 66,875 cells, run synth_taps) | Yosys |
 | align after the last ingest beat | 64 cycles | 37 | sign-off bench |
 | detector iteration | 9,216 cycles | 9,216 | sign-off bench |
 | first sample after redetect | 7 cycles | 2 | sign-off bench |
 | bench runs, gate-level runs | all pass | 16 of 16 bench items, 24 of 24 gatesim items (BIST with planted stuck cells among them) | sign-off bench, gatesim |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass (coverage 5 of 5 items, mutants 2 of 2) | sign-off coverage, mutants |
-| utilization | 53% | 53.6% routed | scripts/cell_shares.tcl |
+| utilization | 53% | 53.7% routed | scripts/cell_shares.tcl |
 | outline, aspect 1.5 | from 53% | core 377.082 x 251.370 um, die 381.402 x 255.690 um, 97,520.7 um2 | rtl_freeze |
 | SLVT share | 28% of cells | 7.8% (4,727 cells) | scripts/cell_shares.tcl |
-| hold cells | 10% of cell area | 2.2% (2,092 cells, 194.7 um2), every stage's hold cells counted | scripts/cell_shares.tcl |
-| insertion delay, skew (SS) | 350 ps, 80 ps | 392.8 ps (not met), 61.8 ps | scripts/clock_report.tcl |
-| insertion delay, skew (FF) | 350 ps, 80 ps | 283.2 ps, 58.9 ps | scripts/clock_report.tcl |
+| hold cells | 10% of cell area | 2.1% (2,001 cells, 189.5 um2), every stage's hold cells counted | scripts/cell_shares.tcl |
+| insertion delay, skew (SS) | 350 ps, 80 ps | 394.6 ps (not met), 68.8 ps | scripts/clock_report.tcl |
+| insertion delay, skew (FF) | 350 ps, 80 ps | 285.3 ps, 64.8 ps | scripts/clock_report.tcl |
 | scan groups, chains | a third each within 5%, 24 chains | -0.46%, +0.47%, -0.01%; 24 chains of 385 to 391 flops; 0 links cross groups | scripts/scan_groups.tcl, scripts/shift_links.tcl |
-| shift hold on chain links | met | worst link +27.6 ps at SS, +5.9 ps at FF | scripts/shift_links.tcl |
+| shift hold on chain links | met | worst link +24.0 ps at SS, +6.5 ps at FF | scripts/shift_links.tcl |
 | shift simulation, final netlist | every chain | 24 chains, 9,286 flops, 0 mismatches; broken protocol fails as it must | tests/scan/run.sh |
-| setup and hold, every mode and corner | 0 ps | all 72 items pass; worst setup +18.8 ps (SS), worst hold +3.4 ps (FF, shift and capture) | sign-off slack |
-| routing, DRC, LVS | clean | 0 router markers after the last ECO round, 630,025 um of wire; drc and lvs pass | route log; sign-off drc, lvs |
-| static IR drop, workload | 2.4% per rail | VDD 1.60% (10.1 mV), VSS 1.36% (8.56 mV); 89.12 mW | sign-off ir, power |
-| static IR drop, shift | 3% at 1.25 times | VDD 0.63%, VSS 0.67% (21.15 mW) | scripts/ir_shift.tcl |
-| slew | 320 ps | 147 pins over at SS (148 TT, 194 FF), worst 468 ps, all scan_en SE pins: not met | sign-off electrical |
-| clock slew, port skew | 60 ps, 50 ps | 55.2 ps (TT); 13.4 ps (SS), 10.6 ps (TT), 11.0 ps (FF) | sign-off clocks |
+| setup and hold, every mode and corner | 0 ps | all 72 items pass; worst setup +5.4 ps (func SS), worst hold +2.5 ps (capture FF) | sign-off slack |
+| routing, DRC, LVS | clean | 0 router violations after the ECO round, 634,039 um of wire; 0 opens, 0 shorts; drc and lvs pass | route log; sign-off routing, drc, lvs |
+| static IR drop, workload | 2.4% per rail | VDD 1.60% (10.1 mV), VSS 1.37% (8.61 mV); 89.12 mW | sign-off ir, power |
+| static IR drop, shift | 3% at 1.25 times | VDD 0.63%, VSS 0.67% (21.14 mW) | scripts/ir_shift.tcl |
+| slew, capacitance | 320 ps | 25 of 25 electrical items pass in every mode and corner | sign-off electrical |
+| clock slew, port skew | 60 ps, 50 ps | 55.2 ps (TT); 12.6 ps (SS), 9.8 ps (TT), 8.4 ps (FF) | sign-off clocks |
 | hand-off views | all modes and corners | check_views: PASS, 4 modes at 3 corners | scripts/check_views.py |
 
 IR maps (CSV and PNG, generated by scripts/ir_map.py) of both workloads are in runs/ir_maps.
@@ -64,42 +64,36 @@ IR maps (CSV and PNG, generated by scripts/ir_map.py) of both workloads are in r
 ## What is closed and what is open
 
 Closed:
-- Specification, interface, design review (DR1 to DR12, SR1 to SR5 and TR1 to TR10, each with its test or run), the
+- Specification, interface, design review (DR1 to DR12, SR1 to SR5 and TR1 to TR11, each with its test or run), the
   reference model with its tests, and the generated sector cases.
 - The full RTL with unit benches and the self-checking top-level bench, coverage in CI, RTL freeze at 2d38d63.
 - Every stage as a restartable make target that saves its database, from synthesis through scan, the clock tree
   and its balance, hold repair per mode, routing, ECO rounds on sign-off's parasitics, final, GDS and the hand-off
   views (GDS, LEF, netlists, SPEF, SDC and Liberty per mode and corner, chain description, bump map) with their
-  checker, and `make signoff` run from a clean checkout (runs/release_run.rst).
-- Clock skew at SS and FF, clock slew, port skew, hold-cell share, SLVT share, scan groups, shift links, shift
+  checker, and `make signoff` run from a clean checkout (runs/release_1_0.rst): SIGNOFF PASS.
+- Electrical slew and capacitance (scan_en leaves and the ECO load split), clock skew at SS and FF, clock slew, port skew, hold-cell share, SLVT share, scan groups, shift links, shift
   simulation, shift IR, four-state, every setup and hold item of sign-off, IR drop in both workloads.
 
 Open (each in signoff/pending with its figure, or listed here):
-- Electrical slew at 147 scan_en SE pins at SS, worst 468 ps (pending list): nets of 38 to 73 SE loads that a BUFx24 drives fast are slow
-  at their far pins through the routed wire; repair_design, on its wire estimate, leaves them. A split of those
-  leaves by 20 um square was tried (runs/route_fifth.rst) and not kept, since nets mixing SE pins with other loads
-  stayed whole; the next step is to split the SE loads of every scan_en net.
-- Clock insertion at SS, 392.8 ps against 350 ps (pending list, own check): third design, balanced on func arrivals;
-  the trunk and mux take about 124 ps and the spine and tree about 225 ps. Skew (61.8 ps) and FF meet their limits.
-- Release 1.0 is not marked. The release run reads SIGNOFF OPEN, but its open electrical item has had two
-  completed attempts (route_fourth, the release run) and one trial that was not kept, not the three that would let
-  it stand, and the run was three make invocations with fixes pulled in between. CHANGELOG.md lists what a 1.0
-  would hold.
+- Clock insertion at SS, 394.6 ps against 350 ps (pending list, own check): third design, balanced on func arrivals;
+  the trunk and mux take about 124 ps and the spine and tree about 224 ps. Skew (68.8 ps) and FF meet their limits.
 - The ends of the logic band stay sparsely filled: placement regions for ingest and the detector port stop the
   global placer (GPL-0301), so only the bank-port registers are held, by a FIRM seed.
 - The ECO's routing fallback (DRT-1231 or DRT-0229 on the routed block: all wires off, full global and detailed
-  route) left 189 markers in round 1 of the release run; round 2's full route ended at 0 and the final database is
-  clean, but the fallback is not sure to converge, and each full route costs about 30 minutes.
-- The release run was three make invocations in one build folder with two script fixes pulled in between
-  (runs/release_run.rst); no second clean-checkout run of commit f6f2665 exists.
+  route) left 189 markers in round 1 of the first release run before a later round cleared them; the release 1.0 run
+  did not need it (one incremental round, 0 violations), but the fallback is not sure to converge.
+- The ECO checks read the parasitics item as failed on three trunk pad nets (core_clk_g0_gap15170 and its two
+  siblings), whose buffers share the net's name until finish.tcl renames them; the ECO loop acts on slack items
+  only, so an open net would not stop it (one did in the second release run, runs/release_second.rst, and sign-off
+  found it).
+- The own checks ran in a second make invocation beside the sign-off run, in the same clone and build folder, with
+  every flow stage unchanged (runs/release_1_0.rst).
 - Mutant 11 survives: it inverts scan_en at group 0's clock mux, whose two test inputs are both scan_clk_0, so no
   test can tell it apart. It is equivalent, but the tool's proof did not decide it in time.
 - In shift mode the setup check from the ring inputs to the functional D pins is removed (constraints/rsb_shift.sdc
   gives the reason: scan_en disables D there).
 - The bist mode session of our own flow leaves the registers behind held clock gates untimed (OpenSTA passes no
   edge through them); func times the same paths, and the sign-off command times them.
-- The sign-off run in the release clone read no locked limits for its lock check (N/A: the clone has no locked
-  folder beside it); the limits file signoff/rsb.limits.toml that the other checks read is the locked copy.
 - Estimates: SRAM timing and power rest on typical-only views; the workload IR map carries the highest
   per-instance macro rate on every macro of a type.
 
@@ -110,9 +104,10 @@ the unit benches, the four-state check, `signoff run signoff/rsb.toml --only loc
 the flow through global placement with its checks and mode reports, `signoff run --early` on the placed database,
 the floorplan check, the hold-share check and the views checker, each with its failing-input test.
 
-`make -k signoff SIGNOFF_FLAGS=--record` rebuilds everything from a clean checkout to GDS and the views (about four
-hours at NUM_CORES=8 when the ECO routing falls back to full routes, as in the release run), runs the own checks,
-the pictures and the whole sign-off command (about 90 minutes at -j 8), and draws the IR maps. It runs
+`make -k signoff SIGNOFF_FLAGS=--record` rebuilds everything from a clean checkout to GDS and the views (about 70
+minutes at NUM_CORES=8 with one incremental ECO round, as in the release 1.0 run; up to four hours when the ECO
+routing falls back to full routes), runs the whole sign-off command (about 70 minutes at -j 8), the own checks and
+the pictures, and draws the IR maps. It runs
 outside CI; its failures are the next work.
 
 The project needs these installed tools: `signoff`, the sign-off command (only SIGNOFF PASS is signed off);
