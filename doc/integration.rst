@@ -78,7 +78,7 @@ arrival at their registers, so the front end and the detector balance their own 
 scan ports are timed against the clock pin.
 
 The target is at most 350 ps of core_clk insertion delay and 80 ps of skew. The figures below are those of the
-release run (runs/release_run.rst; RTL of commit 2d38d63, flow scripts of commit f6f2665) on its final extraction:
+release 1.0 run (runs/release_1_0.rst; RTL of commit 2d38d63, flow scripts of commit d7b18d6) on its final extraction:
 min and max over every core_clk sink (flops and macro clock pins) from scripts/clock_report.tcl, and the mean over the
 178 core port registers from the sign-off command's clocks check. TT has no own-check figure, since the report runs
 at SS and FF only.
@@ -87,9 +87,9 @@ at SS and FF only.
 corner  mean at port         min (ps)           max (ps)           skew (ps)           run
         registers (ps)
 ======  ===================  =================  =================  ==================  ==============================
-SS      323.6                331.1              392.8              61.8                release run
-TT      257.1                not measured       not measured       not measured        release run (mean)
-FF      223.1                224.3              283.2              58.9                release run
+SS      321.1                325.8              394.6              68.8                release 1.0 run
+TT      255.0                not measured       not measured       not measured        release 1.0 run (mean)
+FF      221.2                220.5              285.3              64.8                release 1.0 run
 ======  ===================  =================  =================  ==================  ==============================
 
 By group, with the part from the core_clk pin to the group mux output (root to mux) and the rest (mux to leaf),
@@ -98,15 +98,15 @@ min / mean / max in ps:
 ======  ===========  =======================  ===========  =======================
 corner  group        insertion                root to mux  mux to leaf
 ======  ===========  =======================  ===========  =======================
-SS      core_clk_g0  332.5 / 348.5 / 377.7    123.7        208.7 / 224.8 / 254.0
-SS      core_clk_g1  337.1 / 358.4 / 392.8    124.5        212.5 / 233.9 / 268.3
-SS      core_clk_g2  331.1 / 343.3 / 371.0    123.7        207.3 / 219.6 / 247.3
-FF      core_clk_g0  225.5 / 240.4 / 268.8    85.0         140.5 / 155.4 / 183.7
-FF      core_clk_g1  230.6 / 244.3 / 283.2    85.4         145.3 / 159.0 / 197.9
-FF      core_clk_g2  224.3 / 236.8 / 265.8    84.9         139.4 / 151.9 / 180.9
+SS      core_clk_g0  328.7 / 346.8 / 369.5    123.6        205.1 / 223.1 / 245.9
+SS      core_clk_g1  332.2 / 358.0 / 394.6    124.2        208.0 / 233.7 / 270.4
+SS      core_clk_g2  325.8 / 338.0 / 364.3    123.9        201.9 / 214.0 / 240.3
+FF      core_clk_g0  225.6 / 238.9 / 267.0    85.0         140.6 / 153.8 / 182.0
+FF      core_clk_g1  227.6 / 244.0 / 285.3    85.2         142.4 / 158.8 / 200.0
+FF      core_clk_g2  220.5 / 232.8 / 260.5    85.1         135.4 / 147.8 / 175.4
 ======  ===========  =======================  ===========  =======================
 
-The port registers lie within 13.4 ps of their mean at SS, 10.6 ps at TT and 11.0 ps at FF (limit 50 ps). The
+The port registers lie within 12.6 ps of their mean at SS, 9.8 ps at TT and 8.4 ps at FF (limit 50 ps). The
 sign-off command's arrivals come out some 8 ps below those of scripts/clock_report.tcl at SS (its port mean lies
 under the report's earliest sink); the reason was not looked into, and the front end should take the sign-off
 command's means. At SS the insertion limit is not met (skew is), so the front end and the detector must balance to
@@ -164,12 +164,12 @@ the ring.
    macro index m (3 x slot + bank for the sample macros, 12 and 13 for the timing macros of pair 0 and 1).
 
 BIST_INJECT (0x07) corrupts the write data of the macros that it marks, so that the SoC test can see each
-comparator fail. comparator fail. BIST passes on the final netlist of the release run (its sign-off gatesim check, 24 of 24 items), with the planted stuck cells of the bench among its runs.
+comparator fail. comparator fail. BIST passes on the final netlist of the release 1.0 run (its sign-off gatesim check, 24 of 24 items), with the planted stuck cells of the bench among its runs.
 
 Scan test
 =========
 
-The block has 9,286 scan flops in three groups and 24 chains (385 to 391 flops in the release run). Chain c runs
+The block has 9,286 scan flops in three groups and 24 chains (385 to 391 flops in the release runs). Chain c runs
 from scan_in[c] to scan_out[c] and belongs to group c / 8, which shifts on scan_clk_(c / 8). No chain crosses
 groups. The chain and group description (scan_chains.json from the scan stage) lists every chain's flops in order,
 each with the number of inversions from scan_in and to scan_out.
@@ -187,7 +187,7 @@ controller follows these steps:
 4. Stop scan_clk_0 low, wait 5 ns, set scan_en = 1, wait 5 ns, and unload as in step 2.
 
 One load takes about 2 us. The SRAM chip enables are held low while scan_en = 1, so shift makes no macro access.
-The staggered shift simulation passes through every chain on the final netlist of the release run (0 mismatches
+The staggered shift simulation passes through every chain on the final netlist of the release 1.0 run (0 mismatches
 in 27,858 bits). It also runs
 one load with scan_en falling while scan_clk_0 and scan_clk_1 are high, which must fail, because group 2's root then
 switches from the low scan_clk_2 to the high scan_clk_0 and takes one edge too many.
@@ -200,12 +200,12 @@ All figures are at SS, 0.63 V, 100 C. The macro figures are estimates (see below
 ================================  ==========================================  ====================  =================
 case                              figure                                      run                   limit
 ================================  ==========================================  ====================  =================
-workload power                    89.12 mW                                    release run
-shift power, random chain data    21.15 mW, no SRAM access                    release run
-leakage (in the workload figure)  2.73 mW                                     release run
-workload IR drop                  VDD 1.60% (10.1 mV), VSS 1.36% (8.6 mV)     release run           2.4%
-shift IR drop at 1.25 x power     VDD 0.63%, VSS 0.67%                        release run           3%
-shift IR drop at its own power    VDD 0.50% (3.17 mV), VSS 0.54% (3.39 mV)    release run
+workload power                    89.12 mW                                    release 1.0 run
+shift power, random chain data    21.14 mW, no SRAM access                    release 1.0 run
+leakage (in the workload figure)  2.73 mW                                     release 1.0 run
+workload IR drop                  VDD 1.60% (10.1 mV), VSS 1.37% (8.6 mV)     release 1.0 run           2.4%
+shift IR drop at 1.25 x power     VDD 0.63%, VSS 0.67%                        release 1.0 run       3%
+shift IR drop at its own power    VDD 0.50% (3.17 mV), VSS 0.54% (3.38 mV)    release 1.0 run
 ================================  ==========================================  ====================  =================
 
 The drop limit is 3% per rail at 1.25 times the larger of the workload and shift power, which is 2.4% at the
@@ -228,9 +228,9 @@ Estimates
 Open items
 ==========
 
-Each item stands on the block's pending list with its figure from the release run.
+Each item stands on the block's pending list with its figure from the release 1.0 run, whose sign-off reads SIGNOFF
+PASS.
 
-- Slew over 320 ps at 147 pins at SS (worst 468 ps, 482 ps at FF), every one an SE pin on the scan_en nets.
-- core_clk insertion delay of 392.8 ps at SS (limit 350 ps); skew at SS and both at FF are met.
+- core_clk insertion delay of 394.6 ps at SS (limit 350 ps); skew at SS and both at FF are met.
 - The bump array: the locked bump sources have 8 columns and 40 bumps, and the pads of the column at x = 375 um
   reach 3.6 um past the east die edge. The SoC bump plan and the block must agree on that column.
