@@ -203,7 +203,7 @@ case                              figure                                      ru
 workload power                    89.12 mW                                    release 1.0 run
 shift power, random chain data    21.14 mW, no SRAM access                    release 1.0 run
 leakage (in the workload figure)  2.73 mW                                     release 1.0 run
-workload IR drop                  VDD 1.60% (10.1 mV), VSS 1.37% (8.6 mV)     release 1.0 run           2.4%
+workload IR drop                  VDD 1.60% (10.1 mV), VSS 1.37% (8.6 mV)     release 1.0 run       2.4%
 shift IR drop at 1.25 x power     VDD 0.63%, VSS 0.67%                        release 1.0 run       3%
 shift IR drop at its own power    VDD 0.50% (3.17 mV), VSS 0.54% (3.38 mV)    release 1.0 run
 ================================  ==========================================  ====================  =================
