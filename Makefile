@@ -159,7 +159,7 @@ early-signoff: $(STAMPS)/place
 # CI
 # Run with make -k, so that one failing step still lets the independent ones run and report.
 ci: model-test unit-test fourstate bench-signoff place early-signoff check-floorplan test-floorplan-check \
-    test-cell-shares test-views-check
+    test-cell-shares test-views-check test-eco
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -10,14 +10,17 @@ check_placement -verbose
 check_supplies
 
 # NAMES
-# Verilog keeps instances and nets in one name space, and insert_buffer gives a buffer its net's name when both are
-# asked for by one name, so such an instance is renamed before the netlist is written.
+# Verilog keeps instances and nets in one name space. Every stage names the cells and nets that it makes apart, so an
+# instance that shares a net's name is an error, not a rename.
 set block [ord::get_db_block]
+set clashes {}
 foreach inst [$block getInsts] {
   if {[$block findNet [$inst getName]] ne "NULL"} {
-    puts "renamed [$inst getName], which a net also names"
-    $inst rename "[$inst getName]_cell"
+    lappend clashes [$inst getName]
   }
+}
+if {[llength $clashes] > 0} {
+  error "[llength $clashes] instances share a net's name: [join $clashes {, }]"
 }
 
 # The ECO buffers each scan_out port on a new net and leaves the old one, which still bears the port's name, on
