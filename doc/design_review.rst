@@ -3,7 +3,7 @@ Design review
 =============
 
 The plan has two design reviews, each of which reported only faults shown with a concrete case: the first gave
-DR1 to DR12, the second SR1 to SR5. A read of the third routed database and its scripts gave TR1 to TR8; TR9 and TR10 were found in runs route_fourth and route_fifth. The fixes are in the RSB specification and the RSB interface. Each row names
+DR1 to DR12, the second SR1 to SR5. A read of the third routed database and its scripts gave TR1 to TR8; TR9 and TR10 were found in runs route_fourth and route_fifth, TR11 in the second release run and TR12 in the release 1.0 run. The fourth clock design was reviewed on its own, from the requirements and the clock plan only, which gave CR1 to CR8. The fixes are in the RSB specification and the RSB interface. Each row names
 the test or run that covers it.
 
 ====  ========  ========================================  ======================================  ==============================
@@ -124,15 +124,49 @@ TR9   high      ECO hold cells stood at their cell's      Each ECO hold cell sta
                 origin; at a macro that is up to 100 um   centre; legalization lets resized       runs route_fifth and
                 from the pin, and an HB1 there drove the  cells move.                             release run (no HB output
                 wire at 455 ps (run route_fourth).                                                among the slew misses)
-TR10  medium    ECO routing stopped with DRT-1231 (an SE  eco_route.tcl catches DRT-1231, takes   5_eco_1_route.log of run
-                pin without an access point among the     every wire off and routes the block     release run
-                wires left in place), and routing again   again from a full global route.
-                on the kept guides stalled at 189
-                markers (run route_fifth).
+TR10  medium    ECO routing stopped with DRT-1231 (an SE  eco_route.tcl catches DRT-1231 and      make test-eco (DRT-1231 and
+                pin without an access point among the     DRT-0229 and routes again the changed   DRT-0229 planted on a small
+                wires left in place), and routing again   and failing nets and every net within   routed block); the full-block
+                on the kept guides stalled at 189         3 um of a failing pin; any marker left  fallback of the release run
+                markers (run route_fifth).                fails the stage.                        is gone
 TR11  high      The ECO slew session resized a cell in    The snapshot holds each cell's          sign-off parasitics and lvs,
                 place (AO21x1 to AO21x2); the net         footprint too: a resize sends its nets  runs route_sixth (the open net
                 snapshot held pins and locations only,    to the routing step, a threshold swap   shown) and release_1_0
                 so the net kept wires to the old pin and  does not.
                 was open (sign-off lvs, second release
                 run).
+TR12  high      The ECO passed a database that sign-off   Each ECO check also runs sign-off's     make test-eco (a failed routing,
+                then failed (an open net, second release  routing and lvs, and a failed routing,  lvs or parasitics item, a
+                run): its loop read slack items only,     lvs or parasitics item stops the ECO;   missing check and a marker each
+                its routing step wrote the database       the routing step fails on any marker    stop it), run clock_fourth
+                whatever the marker count, and its        and reroutes only the nets near the
+                fallback took every wire off. A gap       failing pins; every inserted buffer
+                spine buffer shared its net's name, so    and net is named apart where it is
+                every check read parasitics as failed.    made, and a clash fails the stage.
+CR1   high      Twice the width (0.064 um) is in neither  The trunk rule is twice the spacing     run clock_fourth (sign-off drc)
+                the M6/M7 width table (0.032, 0.16, ...)  on M6 and M7, at the default width.
+                nor the M4/M5 one.
+CR2   high      The mux (AO22x2 at most) driving 8        Each mux drives one BUFx24, the group   run clock_fourth (clock slew in
+                region drivers gives 90 ps of slew at TT  driver, which drives the region         sign-off clocks)
+                (limit 60) and 56 ps of delay at SS.      drivers.
+CR3   high      A BUFx24 driving 199 um of region wire    A region wire over 120 um gets a        run clock_fourth (clock slew in
+                reaches the root at 64.6 ps of slew at    BUFx24 halfway.                         sign-off clocks)
+                TT at twice the width, 106 ps at one.
+CR4   high      The segments sum to 281 ps, not 235,      Budget timed by segment at SS and FF    doc/plan.rst (Budget),
+                and with the spread and 5% late derate    with derate; the far group 0 sinks are  scripts/clock_report.tcl on run
+                to 321 ps, over the 320 ps target.        the worst case.                         clock_fourth
+CR5   medium    At most 8 copies a net cannot hold where  No cap on copies; a feed net of more    4_1_tree.log of run
+                gated flops crowd (a channel mouth of     than 16 loads is cut by location, each  clock_fourth (34 feed copies,
+                106 gated flops gives 10 copies on one    part on a copy of its driver; emptied   busiest feed 39 loads before
+                net); emptied leaves run 16 ps early.     leaves are padded round by round.       the cut)
+CR6   medium    Ring flops shift on scan_clk_0, so they   No fault in the design: the ring mux    make scan-chains
+                break the group counts and the chain      takes scan_clk_1 in shift, so ring      (scan_groups.txt), run
+                links into group 1.                       flops count into group 1; the clock     clock_fourth
+                                                          plan now says so.
+CR7   low       The ring tree is not balanced against     Not balanced; capture hold between      sign-off slack (capture at FF),
+                the core groups in capture; a shallower   ring and core flops is repaired in the  run clock_fourth
+                ring region arrives 30 ps early at FF.    capture session.
+CR8   low       The FF column was SS times 0.71, though   FF timed by segment; skew judged at FF  scripts/clock_report.tcl at FF,
+                wire delays do not scale; a 20.6 ps pad   on the final database.                  run clock_fourth
+                at SS adds only 14.1 ps at FF.
 ====  ========  ========================================  ======================================  ==============================

@@ -248,8 +248,8 @@ fakeram_256x64    16.72 x 42.0   702.2       2      clk 0.3, ce 0.6, we 0.9, add
 
 The macros stand in facing pairs, R180 on the west and MX on the east of each pair, with a pin channel between
 them. West to east: (s0b0, s0b1), (s0b2, s1b0), (s1b1, s1b2), then the timing macros (u_tbank_p0, u_tbank_p1) at the
-south end of the central gap, then (s3b0, s3b1), (s3b2, s2b0), (s2b1, s2b2). The reader B slots stand on each side
-of the centre, above the filter. The space north of the timing macros is the ring channel.
+north end of the central gap, then (s3b0, s3b1), (s3b2, s2b0), (s2b1, s2b2). The reader B slots stand on each side
+of the centre, above the filter. The 12 um between the two timing macros is the ring channel.
 
 Outline
 -------
@@ -332,63 +332,124 @@ allow for.
 Clock tree and insertion delay
 ==============================
 
-The clock network is built in four parts, from the pins to the sinks:
+The core clock reaches 9,149 flop and macro clock pins in three groups, each behind its own mux (section Clocks,
+scan and clock gating). The limit is 350 ps of insertion delay and 80 ps of skew over every core_clk sink at SS and
+FF. We build to at most 320 ps at SS for the latest sink, so that 30 ps of the limit stays as margin, and to at most
+60 ps of skew, so that the port registers stay within 50 ps of the mean arrival. This is the fourth clock design;
+the three before it are summarized at the end of the section.
 
-- The core_clk pin stands on the west edge at the middle of the band (y = 45.5 um). A trunk of BUFx16f (SLVT)
-  buffers, one every 63 um, runs east along the band to the mux cluster at the middle of the block.
-- The four group muxes (core groups 0 to 2 and the ring) stand together in the cluster at (191.7, 45.5) um, with
-  their gates in SLVT at twice the drive that synthesis chose. The south shift-clock pins are about 45 um away, and
-  each shift clock reaches the cluster through one BUFx16f halfway, so scan_clk_0 reaches all four muxes in capture
-  on one net. ring_clk comes down from its north pin through BUFx16f buffers every 63 um.
-- Each mux drives a spine of BUFx12f buffers that starts beside it and ends at the centre of its group's sinks in
-  the band. The three core spines have one length, that of the longest (about 104 um, three buffers), and a shorter
-  one first runs north by as much as it must come back, so the three groups see the same spine delay at every
-  corner. The sinks of a core group that stand in the central gap (the timing banks' ports and the filter logic
-  that fills the gap) get a second spine of their own from the same mux, as does the ring group, whose sinks stand
-  under the ring pins. These spines are as long as they must be.
-- Below each spine the tree builder makes an H-tree of SLVT buffers, with leaf clusters of at most 16 sinks within
-  30 um. The clock-gate copies (one ICGx4 for every cluster of at most 20 of its flops within 24 um) are sinks of
-  their own tree beside the registers' tree, and each macro clock pin gets a BUFx12 at the pin, driven by the net
-  that feeds the nearest register leaf.
+Geometry
+--------
 
-The trunk, the feeds and the spines have a non-default rule of twice the width and twice the spacing on M4 to M7.
-The router places them on those layers as it finds best; no layer is forced.
+The core is 377.1 x 251.4 um. The logic band runs along the south edge up to the macro row at y = 86.9 um, and the
+central gap between macros s1b2 and s3b0 runs from x = 157.3 to 224.0 um up to the timing macros at y = 211.5 um.
+The core_clk pin stands on the west edge at y = 45.5 um, the three shift-clock pins on the south edge at x = 190 um,
+and ring_clk on the north edge over the central gap. The groups follow the band west to east, every core flop in the
+central gap belongs to group 1, and the scan stage moves the two band boundaries so that each group still holds a
+third of the flops within 5%. The ring flops stand at the north end of the gap; their mux takes scan_clk_1 in shift,
+so they count into group 1. The farthest sinks are those of group 0 at the west end of the band and under the first
+macros: the clock runs 190 um east to the mux cluster and about 200 um back, some 414 um of Manhattan path.
 
-A balance step follows. With every group on core_clk, as in func, the mean arrival at the SS corner is taken for
-each leaf net, with macro clock pins as sinks. The target is the 95th percentile of the leaves' means, and each
-leaf that is early by three quarters of a buffer delay or more gets a pad buffer at its driver, round by round: a
-BUFx4, or the leaf driver's own buffer where that is stronger, so that the pad drives the leaf as the driver did.
-In capture group 0 then arrives about 35 ps after the others (inferred from run route_fourth's figures by group,
-not measured), through its mux's longer scan_clk_0 path, which hold repair in capture covers. Balancing in capture, as first done, left group 0 about 35 ps late in func (run route_fourth).
+Structure
+---------
 
-=========================================  ==================  ===============================================
-segment (SS, placement estimate)           length (um)         budget
-=========================================  ==================  ===============================================
-pin to mux cluster, trunk of three         190                 100 ps
-mux (SLVT AND-OR gate)                                         40 ps
-spine to the group centre                  104                 70 ps
-H-tree to the leaf, three to four levels   up to 120 across    110 ps
-clock gate copy, where there is one                            35 ps
-**total**                                                      **about 320 to 350 ps at SS, 240 at FF**
-=========================================  ==================  ===============================================
+- Trunk. Two BUFx24 (SLVT), one at the core_clk pin and one halfway, drive the pin's net along the band to the mux
+  cluster at (191.7, 45.5) um.
+- Mux cluster. The four group muxes (core groups 0 to 2 and the ring) stand together there, their gates in SLVT at
+  twice the drive that synthesis chose. Each shift clock comes from its south pin through one BUFx16f (SLVT)
+  halfway, so scan_clk_0 reaches all four muxes on one net in capture. ring_clk comes down from its north pin
+  through BUFx16f buffers every 63 um. Each mux drives one BUFx24, the group driver, beside it.
+- Regions. The sinks of each group are cut in halves across their longer side until a region holds at most 600
+  sinks within 60 um each way: 8 to 11 regions a core group, 30 with the ring's two. Each region has a BUFx24 region
+  driver in the cluster on its group driver's net, and the driver's wire runs to the region, with a BUFx24 halfway
+  along it where it is longer than 120 um.
+- Region trees. The tree builder makes one tree for each region, rooted in the region, in SLVT buffers, with leaf
+  clusters of at most 16 sinks within 30 um and at most 80 um between buffers. No buffer stands between a region
+  wire and its tree's root.
+- Leaf drivers. Every clock gate is copied, one ICGx4 (SLVT) for each cluster of at most 20 of its flops within
+  24 um. While the tree is built, the flops of each copy hang on the region net in its place, so the builder
+  clusters gated and free flops alike. Afterwards each copy takes back its flops and goes on the net that feeds the
+  leaf buffer which held most of them, and a leaf buffer left without sinks is removed. A gated flop then has the
+  depth of a free one. Where copies crowd a feed net, a net with more than 16 loads is cut by location and each part
+  gets a copy of the feed's driver on the same input net.
+- Macro clock pins. The SRAM clock pins are taken off before the tree, and each gets a BUFx24 (SLVT) at its pin, one
+  level above the nearest leaf buffer of its group, because the pin's 25 fF makes that stage slower than a leaf's.
+  The balance pads the macros back to the flops.
 
-The limit is 350 ps of insertion delay and 80 ps of skew over every core_clk sink, flops and macro clock pins, at
-SS and FF, measured by scripts/clock_report.tcl after the tree and on the final database. The port registers must
-lie within 50 ps of the mean arrival, which a skew under 60 ps gives. The SRAM inputs have 50 ps of hold at every
-corner, which delay cells in the channels meet. scan_in and the ring inputs are timed against their clock pin with
-a minimum delay of 0, so their first flops need data delay about equal to their tree's insertion, and hold repair
-adds it.
+Wires and layers
+----------------
 
-Three designs have been built and measured on the final database. The first (run route_second) had each mux at
-its group's centre and delay chains in front of the muxes and inside the trees to balance the clock-gate branches:
-716.7 ps of insertion and 215.1 ps of skew at SS. The second (run route_third) copied each clock gate per cluster of
-flops, fed each mux from a trunk ending at the centre of all sinks, and balanced nothing between groups: 484.5 ps
-and 156.0 ps at SS, 364.0 ps and 137.4 ps at FF. The third (run route_fourth) gave 404.8 ps and 86.3 ps at SS and
-288.0 ps and 70.7 ps at FF; group 0 arrived about 30 ps after groups 1 and 2 in func, because the balance evened
-the groups in capture, whose path through the muxes differs. The same design balanced on func arrivals (release run)
-gives 392.8 ps and 61.8 ps at SS and 283.2 ps and 58.9 ps at FF: skew is met at both corners, and the SS insertion
-misses by 43 ps. At SS the pin to the mux output takes about 124 ps (trunk and mux) and the mux to the leaf about
-225 ps on average (spine, tree and pad), against the 140 ps and 215 ps of the budget above.
+Clock nets that drive no sink route on M5 to M7, so their horizontal runs lie on M6 (11.9 ohm/um against 20.3 on
+M4) and their vertical runs on M5 or M7. Leaf nets, which drive sinks, route on the signal layers M2 to M7. The trunk
+class (the trunk, the feeds, the region wires and every tree net that drives only buffers) has twice the spacing on
+M6 and M7. Twice the width is not used, because the M6 and M7 width tables of the technology LEF allow 0.032 and
+0.16 um but not 0.064 um, and on M4 and M5 wide jogs broke the Rect Only rule (run route_fourth).
+
+Two other layer ranges were judged on the global route of the same tree. M6 and M7 alone overflowed: the router
+counts the feed nets, whose loads are leaf buffers and gate copies, among the upper tree nets and stacked vias down to
+each load, and it had not converged after three rounds of 50 iterations. M4 to M7 put the long runs on M4 and gave
+391.2 ps for the latest leaf before the balance, against 349.8 ps on M5 to M7 (run clock_fourth).
+
+Balance
+-------
+
+The balance runs on global-route parasitics with every group on core_clk, as in func, at SS. The mean arrival is
+taken for each leaf net, macro clock pins counted as sinks.
+
+1. A leaf more than 15 ps later than the median leaf of its region gets a stronger driver (BUFx16f for a leaf
+   buffer, ICGx5 for a gate copy).
+2. The target is the latest leaf mean less 35 ps. A region whose earliest leaf lies 20 ps or more below the target
+   gets a BUFx24 pad at its driver, one a round, so that the regions near the cluster are delayed once, above their
+   leaves.
+3. A leaf whose mean lies 10.5 ps or more below the target then gets a BUFx4 pad ahead of its driver's clock input,
+   one a round, so the driver still drives the leaf.
+
+Nothing is padded above the target, so the latest leaf sets the insertion. The sinks of one leaf spread by about
+10 ps, so about 50 ps of skew is expected.
+
+Budget
+------
+
+The stage delays below were timed at SS and FF by one test netlist each, with the kit's Liberty, the platform's wire
+values and 5% late derate on the path, for the latest sink (group 0 at the west end). The FF column is timed, not
+scaled.
+
+=========================================  ============  ========  ========
+segment (latest sink)                      length (um)   SS (ps)   FF (ps)
+=========================================  ============  ========  ========
+pin to mux input, two BUFx24               190           66        48
+mux, driving its group driver                            35        24
+group driver, driving up to 11 drivers                   20        14
+region driver, repeater, wire              up to 200     60        43
+tree root and one level                    up to 60      58        36
+leaf driver, up to 20 sinks in 30 um                     44        27
+spread within a leaf                                     10        7
+5% late derate on the path                               15        10
+**total**                                                **308**   **209**
+=========================================  ============  ========  ========
+
+The limit is measured by scripts/clock_report.tcl after the tree and the balance on the global route, and on the
+final database. The port registers must lie within 50 ps of the mean arrival, which a skew under 60 ps gives. The
+SRAM inputs have 50 ps of hold at every corner, which delay cells in the channels meet. scan_in and the ring inputs
+are timed against their clock pin with a minimum delay of 0, so their first flops need data delay about equal to
+their tree's insertion, and hold repair adds it.
+
+In capture every group runs on scan_clk_0, which reaches the four muxes on one net, and the test inputs of the
+muxes differ from the func input by 1 to 3 ps. The ring tree is not balanced against the core groups; in capture
+the ring flops are timed against the core flops like any other, and hold repair in capture covers their difference.
+
+Earlier designs
+---------------
+
+Three designs were built and measured on the final database before this one. The first (run route_second) had each
+mux at its group's centre and delay chains in front of the muxes and inside the trees to balance the clock-gate
+branches: 716.7 ps of insertion and 215.1 ps of skew at SS. The second (run route_third) copied each clock gate per
+cluster of flops, fed each mux from a trunk ending at the centre of all sinks, and balanced nothing between groups:
+484.5 ps and 156.0 ps at SS. The third (runs route_fourth and release_1_0) had a trunk of three BUFx16f, a spine of
+three BUFx12f from each mux folded to one length, a tree builder's root stacked behind each spine with three to four
+levels below it, the gate copies one gate delay behind the free flops, and a balance on the placement estimate that
+padded the early leaves up to the 95th percentile: 394.6 ps and 68.8 ps at SS, 285.3 ps and 64.8 ps at FF in the
+release 1.0 run. Its own segment budget summed to 355 ps for a gated sink.
 
 Pipeline latencies
 ==================

@@ -44,10 +44,10 @@ $(STAMPS)/cts: $(STAMPS)/hold-capture flow/repair_modes.tcl flow/load_split.tcl 
 	$(call openroad_stage,flow/repair_modes.tcl,$(BUILD)/4_5_capture.odb,$(BUILD)/4_cts.odb,4_6_func,MODE=func)
 
 $(STAMPS)/clock-balance: $(STAMPS)/balance scripts/clock_report.tcl scripts/clock_sinks.tcl $(BACKEND_SETUP) $(MODE_SDC) FORCE | $(BUILD)/logs
-	$(call openroad_stage,scripts/clock_report.tcl,$(BUILD)/4_2_balance.odb,$(REPORTS)/clock_balance.txt,4_clock_balance)
+	$(call openroad_stage,scripts/clock_report.tcl,$(BUILD)/4_2_balance.odb,$(REPORTS)/clock_balance.txt,4_clock_balance,GLOBAL_ROUTE=1)
 
 $(STAMPS)/clock-cts: $(STAMPS)/cts scripts/clock_report.tcl scripts/clock_sinks.tcl $(BACKEND_SETUP) $(MODE_SDC) FORCE | $(BUILD)/logs
-	$(call openroad_stage,scripts/clock_report.tcl,$(BUILD)/4_cts.odb,$(REPORTS)/clock_cts.txt,4_clock_report)
+	$(call openroad_stage,scripts/clock_report.tcl,$(BUILD)/4_cts.odb,$(REPORTS)/clock_cts.txt,4_clock_report,GLOBAL_ROUTE=1)
 
 $(STAMPS)/timing-cts-%: $(STAMPS)/cts scripts/timing_report.tcl $(BACKEND_SETUP) $(MODE_SDC) FORCE | $(BUILD)/logs
 	$(call openroad_stage,scripts/timing_report.tcl,$(BUILD)/4_cts.odb,$(REPORTS)/cts_$*.rpt,4_timing_$*,MODE=$*)

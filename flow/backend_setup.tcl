@@ -43,6 +43,19 @@ proc set_rc {} {
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 }
 
+# GLOBAL-ROUTE PARASITICS
+# The clock tree is judged and balanced on a global route with the route stage's layers. Clock nets on M6 and M7
+# alone overflowed the global route: the router counts the feed nets, whose loads are leaf buffers and gate copies,
+# as upper tree nets, and stacked vias down to every load (first build of the fourth tree).
+proc global_route_parasitics {} {
+  set_routing_layers -signal M2-M7 -clock M5-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+  estimate_parasitics -placement
+  read_mode func
+  global_route -congestion_iterations 30
+  estimate_parasitics -global_routing
+}
+
 # The SDC counts port budgets from the tree's mean arrival once it exists, so it is read after the parasitics.
 proc read_mode {mode} {
   set ::clock_tree_built 1

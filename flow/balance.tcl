@@ -2,6 +2,7 @@ source flow/backend_setup.tcl
 read_stage
 set_rc
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -12,16 +13,21 @@ proc driver_of {net} {
   return NULL
 }
 
-# BALANCE
-# The own check of insertion and skew judges core_clk in func, where each group's clock comes from the trunk through
-# the func input of its mux, so the func arrivals at SS are what is balanced: in capture, which runs every group on
-# scan_clk_0 through the mux cluster, group 0 came out balanced and then arrived about 30 ps after groups 1 and 2 in
-# func (run route_fourth). Each leaf net whose sinks are early on average gets a buffer at its driver, one a round,
-# until every leaf lies within three quarters of a buffer delay below the target, the 95th percentile of the leaves'
-# means before any padding. Macro clock pins count as sinks. The ring flops run on ring_clk in func and are not
-# padded. A pad buffer drives the leaf's sinks from then on, so it takes the leaf driver's own buffer where that is
-# stronger than BUFx4: a BUFx4 pad on a 68 um leaf gave 67.5 ps of clock slew at TT (limit 60 ps, run route_fourth).
-proc sink_arrivals {corner clock} {
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] in {A CLK}} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+global_route_parasitics
+read_mode func
+
+# ARRIVALS
+# The latest rising arrival of core_clk at SS at every flop and macro clock pin, by leaf net.
+proc sink_arrivals {} {
   set arrivals [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -36,8 +42,8 @@ proc sink_arrivals {corner clock} {
       set paths [$vertex path_iterator rise max]
       while {[$paths has_next]} {
         set path [$paths next]
-        if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> path_corner path_clock] \
-            && $path_corner eq $corner && $path_clock eq $clock} {
+        if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> corner clock] \
+            && $corner eq "slow" && $clock eq "core_clk"} {
           dict set arrivals [sta::sta_to_db_pin $pin] [sta::time_sta_ui [$path arrival]]
         }
       }
@@ -64,51 +70,159 @@ proc spread {arrivals} {
   return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
-read_mode func
-set pad_step 20.0
-set pads 0
-for {set round 0} {$round < 8} {incr round} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set arrivals [sink_arrivals slow core_clk]
-  set means [leaf_means $arrivals]
-  lassign [spread $arrivals] earliest latest
-  if {$round == 0} {
-    set core_means [lsort -real [dict values $means]]
-    set target [lindex $core_means [expr {int(0.95 * ([llength $core_means] - 1))}]]
-    foreach {net mean} [lrange [lsort -stride 2 -index 1 -real -decreasing $means] 0 9] {
-      puts [format "late leaf %s driven by %s: %.1f ps" [$net getName] [[driver_of $net] getName] $mean]
-    }
-  }
-  puts [format "balance round %d: %d sinks on %d leaves, arrival %.1f to %.1f ps, target leaf mean %.1f ps" \
-    $round [dict size $arrivals] [dict size $means] $earliest $latest $target]
-  set padded 0
-  dict for {net mean} $means {
-    if {$target - $mean < 0.75 * $pad_step} {
-      continue
-    }
+# The region wire that a leaf hangs from: the net driven by a BUFx24 whose input is a group driver's net.
+proc region_of {net} {
+  for {set step 0} {$step < 16 && $net ne "NULL"} {incr step} {
     set driver [driver_of $net]
     if {$driver eq "NULL"} {
+      return NULL
+    }
+    if {[regexp {_region_\d+$} [$driver getName]]} {
+      return $net
+    }
+    set input [input_of $driver]
+    if {$input eq "NULL"} {
+      return NULL
+    }
+    set net [$input getNet]
+  }
+  return NULL
+}
+
+proc timing_update {} {
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  sta::worst_slack_cmd max
+}
+
+sta::worst_slack_cmd max
+set arrivals [sink_arrivals]
+set means [leaf_means $arrivals]
+lassign [spread $arrivals] earliest latest
+puts [format "before balance: %d sinks on %d leaves, arrival %.1f to %.1f ps" [dict size $arrivals] [dict size $means] \
+  $earliest $latest]
+foreach {net mean} [lrange [lsort -stride 2 -index 1 -real -decreasing $means] 0 9] {
+  puts [format "late leaf %s driven by %s: %.1f ps" [$net getName] [[driver_of $net] getName] $mean]
+}
+
+# LATE TAIL
+# A leaf more than 15 ps later than the median leaf of its region gets a stronger driver: a leaf buffer becomes a
+# BUFx16f and a gate copy an ICGx5.
+set regions [dict create]
+dict for {net mean} $means {
+  dict lappend regions [region_of $net] $mean
+}
+global_route -start_incremental
+estimate_parasitics -placement
+set strengthened 0
+dict for {net mean} $means {
+  set region [region_of $net]
+  set sorted [lsort -real [dict get $regions $region]]
+  set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+  if {$mean - $median <= 15.0} {
+    continue
+  }
+  set driver [driver_of $net]
+  set name [[$driver getMaster] getName]
+  if {[regexp {^BUFx(4|8|12)_} $name]} {
+    $driver swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+    incr strengthened
+  } elseif {[string match ICGx4_* $name]} {
+    $driver swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+    incr strengthened
+  }
+}
+timing_update
+puts "late tail: $strengthened leaf drivers strengthened"
+
+# TARGET
+# The latest leaf mean less 35 ps, so that with about 10 ps of spread inside a leaf the skew stays near 50 ps.
+set arrivals [sink_arrivals]
+set means [leaf_means $arrivals]
+set target [expr {[tcl::mathfunc::max {*}[dict values $means]] - 35.0}]
+puts [format "target leaf mean %.1f ps" $target]
+
+# REGION PADS
+# A region whose earliest leaf lies a BUFx24 delay or more below the target gets a BUFx24 at its driver, one a
+# round, so that the regions near the cluster are delayed once, above their leaves. A region pad must leave the
+# region's latest leaf at or below the latest of all, or it raises the insertion (first balance of this tree:
+# 346.5 to 366.1 ps).
+set region_pad 20.0
+set pads 0
+for {set round 0} {$round < 6} {incr round} {
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set earliest_leaf [dict create]
+  set latest_leaf [dict create]
+  dict for {net mean} $means {
+    set region [region_of $net]
+    if {$region eq "NULL"} {
       continue
     }
-    set pad_cell BUFx4_ASAP7_75t_SL
-    if {[regexp {^BUFx(\d+)} [[$driver getMaster] getName] -> drive] && $drive > 4} {
-      set pad_cell [[$driver getMaster] getName]
+    if {![dict exists $earliest_leaf $region] || $mean < [dict get $earliest_leaf $region]} {
+      dict set earliest_leaf $region $mean
     }
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell $pad_cell -buffer_name clkpad_$pads \
-      -net_name clkpad_net_$pads -location [lmap value [$driver getLocation] {expr {$value / 1000.0}}]
+    if {![dict exists $latest_leaf $region] || $mean > [dict get $latest_leaf $region]} {
+      dict set latest_leaf $region $mean
+    }
+  }
+  global_route -start_incremental
+  estimate_parasitics -placement
+  set padded 0
+  dict for {region mean} $earliest_leaf {
+    if {$target - $mean < $region_pad || $latest - [dict get $latest_leaf $region] < $region_pad} {
+      continue
+    }
+    set driver [driver_of $region]
+    insert_buffer -net [get_nets [$region getName]] -buffer_cell BUFx24_ASAP7_75t_SL -buffer_name region_pad_$pads \
+      -net_name region_pad_net_$pads -location [lmap value [$driver getLocation] {expr {$value / double($dbu)}}]
     incr pads
     incr padded
   }
+  timing_update
+  set means [leaf_means [sink_arrivals]]
+  puts "region pads round $round: $padded"
   if {$padded == 0} {
     break
   }
 }
-puts "balance: $pads pad buffers"
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-lassign [spread [sink_arrivals slow core_clk]] earliest latest
-puts [format "balanced: func arrival at SS %.1f to %.1f ps, skew %.1f ps" $earliest $latest [expr {$latest - $earliest}]]
+
+# LEAF PADS
+# A leaf whose mean lies below the target by three quarters of a pad delay or more gets a BUFx4 ahead of its
+# driver's clock input, so the driver still drives the leaf.
+set leaf_pad 14.0
+set leaf_pads 0
+for {set round 0} {$round < 6} {incr round} {
+  global_route -start_incremental
+  estimate_parasitics -placement
+  set padded 0
+  dict for {net mean} $means {
+    if {$target - $mean < 0.75 * $leaf_pad} {
+      continue
+    }
+    set driver [driver_of $net]
+    set input [input_of $driver]
+    if {$driver eq "NULL" || $input eq "NULL"} {
+      continue
+    }
+    insert_buffer -load_pins [get_pins "[$driver getName]/[[$input getMTerm] getName]"] -buffer_cell BUFx4_ASAP7_75t_SL \
+      -buffer_name leaf_pad_$leaf_pads -net_name leaf_pad_net_$leaf_pads \
+      -location [lmap value [$driver getLocation] {expr {$value / double($dbu)}}]
+    incr leaf_pads
+    incr padded
+  }
+  timing_update
+  set arrivals [sink_arrivals]
+  set means [leaf_means $arrivals]
+  lassign [spread $arrivals] earliest latest
+  puts [format "leaf pads round %d: %d, arrival %.1f to %.1f ps" $round $padded $earliest $latest]
+  if {$padded == 0} {
+    break
+  }
+}
+lassign [spread $arrivals] earliest latest
+puts [format "balanced: %d region pads, %d leaf pads; func arrival at SS %.1f to %.1f ps, skew %.1f ps" $pads $leaf_pads \
+  $earliest $latest [expr {$latest - $earliest}]]
+
 detailed_placement
 check_placement -verbose
 global_connect

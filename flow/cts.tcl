@@ -1,10 +1,11 @@
 source flow/backend_setup.tcl
+source flow/load_split.tcl
 read_stage
 set_rc
 read_sdc constraints/rsb_func.sdc
 
 set block [ord::get_db_block]
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 set_cell_choice
 
 # MACRO CLOCK PINS
@@ -207,13 +208,14 @@ foreach net $group_roots {
 }
 
 # NON-DEFAULT RULE
-# The trunk, the shift-clock feeds and the group spines carry every sink's clock, so they get twice the width and
-# spacing from M4 up.
-create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+# The trunk, the feeds, the region wires and the upper levels of each region tree carry many sinks' clock, so they
+# get twice the spacing on M6 and M7, where the router puts them. Twice the width is no width that the M6 and M7
+# width tables allow, and on M4 and M5 wide jogs broke the Rect Only rule (fourth routed database).
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
 set trunk_nets {}
 
 # TRUNK
-# The west pin drives the core muxes through strong buffers along the band, one every 63 um.
+# The west pin drives the core muxes through two BUFx24, one at the pin and one halfway to the cluster.
 set trunk_net [$block findNet core_clk]
 set trunk_end {}
 foreach iterm [[driver_of [$block findNet core_clk_g0]] getITerms] {
@@ -221,14 +223,9 @@ foreach iterm [[driver_of [$block findNet core_clk_g0]] getITerms] {
     set trunk_end $iterm
   }
 }
-set step 63.0
-set stops [list 1.0]
-for {set x $step} {$x < $cluster_x - $step / 2.0} {set x [expr {$x + $step}]} {
-  lappend stops $x
-}
 set index 0
-foreach x $stops {
-  insert_buffer -net [get_nets [$trunk_net getName]] -buffer_cell BUFx16f_ASAP7_75t_SL \
+foreach x [list 1.0 [expr {$cluster_x / 2.0}]] {
+  insert_buffer -net [get_nets [$trunk_net getName]] -buffer_cell BUFx24_ASAP7_75t_SL \
     -buffer_name core_clk_trunk_$index -net_name core_clk_trunk_net_$index -location [list $x $trunk_y]
   lappend trunk_nets $trunk_net
   set trunk_net [$trunk_end getNet]
@@ -252,6 +249,7 @@ foreach port {scan_clk_0 scan_clk_1 scan_clk_2} {
 # RING CLOCK FEED
 # ring_clk enters on the north edge over the central gap and comes down to the ring mux in the cluster through
 # strong buffers, one every 63 um.
+set step 63.0
 set ring_mux [driver_of $ring_root]
 set ring_net [[$block findBTerm ring_clk] getNet]
 foreach iterm [$ring_mux getITerms] {
@@ -275,108 +273,255 @@ for {set distance 0.0} {$distance < $length - $step / 2.0} {set distance [expr {
 }
 lappend trunk_nets $ring_net
 
-# GROUP SPINES
-# Each mux drives its group's tree through a spine of equal length and equal buffers, starting beside the mux and
-# ending at the centre of the
-# group's sinks, where the tree builder starts. The spine buffers are BUFx12f, which the tree builder's list leaves
-# out, since it skips a net that already drives one of its own buffers (CTS-0105). A spine shorter than the longest folds north and back, so every
-# group sees the same spine delay at every corner. The ring group gets one too, because in capture its flops run on
-# scan_clk_0 with the core's. The sinks of a core group that stand in the central gap (the timing banks' ports)
-# get a spine of their own from the mux, so that the band's tree does not reach up the gap. Those spines and the
-# ring's are simply as long as they must be, and the balance step below evens them out.
-set band_top 1e12
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set band_top [expr {min($band_top, [[$inst getBBox] yMin])}]
-  }
-}
-set middle [expr {([$core xMin] + [$core xMax]) / 2}]
-set natural {}
-foreach net $core_roots {
-  set gap_pins {}
-  foreach iterm [$net getITerms] {
-    lassign [[$iterm getInst] getLocation] x y
-    if {[$iterm isInputSignal] && $y > $band_top && abs($x - $middle) < 40 * $dbu} {
-      lappend gap_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set gap_iterm $iterm
+# REGIONS
+# Each group's sinks are cut in halves across their longer side until a region holds at most 600 sinks within 60 um
+# each way, and each region gets a BUFx24 beside its group's mux, whose wire runs to the region, where the tree
+# builder roots the region's tree. The flops of each clock gate copy stand in for it while the tree is built, so
+# that the builder clusters gated and free flops alike; the copy takes them back afterwards.
+set region_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+set largest_region 600
+set widest_region [expr {60 * $dbu}]
+set region_nets {}
+set gate_flops [dict create]
+set gate_root [dict create]
+set region_count 0
+set region_spot [dict create]
+foreach root $group_roots {
+  set sinks {}
+  foreach iterm [$root getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
     }
-  }
-  if {[llength $gap_pins] == 0} {
-    continue
-  }
-  lassign [lmap value [[driver_of $net] getLocation] {expr {$value / double($dbu)}}] x y
-  insert_buffer -load_pins $gap_pins -buffer_cell BUFx12f_ASAP7_75t_SL -buffer_name [$net getName]_gap \
-    -net_name [$net getName]_gap -location [list [expr {$x + 1.0}] $y]
-  set gap_net [$gap_iterm getNet]
-  lappend group_roots $gap_net
-  lappend natural $gap_net
-  puts "[$net getName]: [llength $gap_pins] sinks in the central gap get a spine of their own"
-}
-lappend natural $ring_root
-
-set spine_ends {}
-set longest 0.0
-foreach net $group_roots {
-  lassign [sink_centre [list $net]] x y
-  set centre($net) [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  set mux_location [lmap value [[driver_of $net] getLocation] {expr {$value / double($dbu)}}]
-  set start($net) $mux_location
-  set reach($net) [expr {abs([lindex $centre($net) 0] - [lindex $mux_location 0]) + abs([lindex $centre($net) 1] - [lindex $mux_location 1])}]
-  if {$net ni $natural} {
-    set longest [expr {max($longest, $reach($net))}]
-  }
-}
-foreach net $group_roots {
-  lassign $start($net) x0 y0
-  lassign $centre($net) x1 y1
-  set length [expr {$net in $natural ? $reach($net) : $longest}]
-  set segments [expr {max(2, int(ceil($length / $step)))}]
-  set rise [expr {($length - abs($x1 - $x0) + ($y1 - $y0)) / 2.0}]
-  set corners [list [list $x0 $y0] [list $x0 [expr {$y0 + $rise}]] [list $x1 [expr {$y0 + $rise}]] [list $x1 $y1]]
-  set spine $net
-  set reference ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match *_gap* [[$iterm getInst] getName]]} {
-      set reference $iterm
-      break
-    }
-  }
-  for {set index 0} {$index <= $segments} {incr index} {
-    set distance [expr {max(2.0, $length * $index / $segments)}]
-    set location [point_along $corners $distance]
-    set loads {}
-    foreach iterm [$spine getITerms] {
-      if {[$iterm isInputSignal] && ![string match *_gap* [[$iterm getInst] getName]]} {
-        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set gated [[$inst findITerm GCLK] getNet]
+      set members {}
+      foreach load [$gated getITerms] {
+        if {[$load isInputSignal]} {
+          lappend members $load
+        }
       }
+      dict set gate_flops $inst $members
+      dict set gate_root $inst $root
+      $iterm disconnect
+      foreach load $members {
+        $load disconnect
+        lappend sinks $load
+      }
+    } else {
+      $iterm disconnect
+      lappend sinks $iterm
     }
-    insert_buffer -load_pins $loads -buffer_cell BUFx12f_ASAP7_75t_SL \
-      -buffer_name [$net getName]_spine_$index -net_name [$net getName]_spine_net_$index -location $location
-    lappend trunk_nets $spine
-    set spine [$reference getNet]
   }
-  lappend spine_ends $spine
-  puts [format "%s: spine from (%.1f, %.1f) to (%.1f, %.1f) um, reach %.1f um, length %.1f um" [$net getName] \
-    $x0 $y0 $x1 $y1 $reach($net) $length]
+  set mux [driver_of $root]
+  lassign [$mux getLocation] mux_x mux_y
+  set group_driver [odb::dbInst_create $block $region_master "[$root getName]_driver"]
+  set group_net [odb::dbNet_create $block "[$root getName]_driver_net"]
+  $group_net setSigType CLOCK
+  [$group_driver findITerm A] connect $root
+  [$group_driver findITerm Y] connect $group_net
+  $group_driver setLocation [expr {$mux_x + round(1.0 * $dbu)}] $mux_y
+  $group_driver setPlacementStatus PLACED
+  dict set region_spot $group_driver [$group_driver getLocation]
+  set index 0
+  foreach region [split_part $sinks $largest_region $widest_region] {
+    set driver [odb::dbInst_create $block $region_master "[$root getName]_region_$index"]
+    set net [odb::dbNet_create $block "[$root getName]_region_net_$index"]
+    $net setSigType CLOCK
+    [$driver findITerm A] connect $group_net
+    [$driver findITerm Y] connect $net
+    foreach iterm $region {
+      $iterm connect $net
+    }
+    $driver setLocation [expr {round(($cluster_x + 3.0 + 1.6 * ($region_count / 4)) * $dbu)}] \
+      [expr {round(($trunk_y + 0.54 * (($region_count % 4) - 2)) * $dbu)}]
+    $driver setPlacementStatus PLACED
+    dict set region_spot $driver [$driver getLocation]
+    lappend region_nets $net
+    lappend trunk_nets $net
+    lassign [sink_centre [list $net]] x y
+    puts [format "%s: region %d, %d sinks, centre (%.1f, %.1f) um" [$root getName] $index [llength $region] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    incr index
+    incr region_count
+  }
 }
+puts "regions $region_count"
+global_connect
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 detailed_placement
 
 # TREE
-# One tree below each spine, in SLVT buffers. The builder gives the gate copies a tree of their own beside the
-# registers' tree, and the balance step evens the two out.
+# One tree for each region, in SLVT buffers.
 set slvt_buffers [lmap size {4 8 12 16f} {string cat BUFx$size _ASAP7_75t_SL}]
-clock_tree_synthesis -clk_nets [lmap net $spine_ends {$net getName}] \
+clock_tree_synthesis -clk_nets [lmap net $region_nets {$net getName}] \
   -root_buf BUFx16f_ASAP7_75t_SL -buf_list $slvt_buffers \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
-  -macro_clustering_size 16 -macro_clustering_max_diameter 30 -distance_between_buffers 60 -apply_ndr none
+  -distance_between_buffers 80 -apply_ndr none
+
+# The builder moves each region driver to its region, which leaves the whole group's wiring on the mux output; the
+# drivers go back to the cluster, where the legalized spots are kept.
+dict for {driver spot} $region_spot {
+  $driver setLocation {*}$spot
+}
+
+# REGION REPEATERS
+# A region wire of one width longer than about 140 um reaches its tree's root with more than the 60 ps clock slew at
+# TT, so a wire over 120 um gets a BUFx24 halfway along its path.
+set repeaters 0
+foreach net $region_nets {
+  set root_buffer ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set root_buffer [$iterm getInst]
+    }
+  }
+  lassign [lmap value [[driver_of $net] getLocation] {expr {$value / double($dbu)}}] x0 y0
+  lassign [lmap value [$root_buffer getLocation] {expr {$value / double($dbu)}}] x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  if {$length <= 120.0} {
+    continue
+  }
+  set corners [list [list $x0 $y0] [list $x1 $y0] [list $x1 $y1]]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx24_ASAP7_75t_SL \
+    -buffer_name [$net getName]_repeater -net_name [$net getName]_repeated -location [point_along $corners [expr {$length / 2.0}]]
+  incr repeaters
+}
+puts "region repeaters: $repeaters"
+
+# GATE COPIES AS LEAF DRIVERS
+# Each copy takes back its flops and goes on the net that feeds the leaf buffer that held most of them, so a gated
+# flop has the depth of a free one. A leaf buffer left without sinks is removed.
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+set feed_nets [dict create]
+dict for {gate members} $gate_flops {
+  set votes [dict create]
+  foreach iterm $members {
+    dict incr votes [driver_of [$iterm getNet]]
+  }
+  set leaf [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
+  set feed [input_net $leaf]
+  set gated [[$gate findITerm GCLK] getNet]
+  foreach iterm $members {
+    $iterm disconnect
+    $iterm connect $gated
+  }
+  [$gate findITerm CLK] connect $feed
+  dict set feed_nets $feed 1
+}
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {[llength [$output getITerms]] == 1} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+}
+
+# FEED SPLIT
+# The copies outnumber the leaf buffers where most flops are gated (251 copies on 12 feed nets in group 1 of the
+# first build), and 290 gate pins on one net gave 630 ps in an earlier design. A feed net with more than 16 loads is
+# therefore cut by location, and each part gets a copy of the feed's driver on the same input net, so no load moves
+# deeper.
+set feed_limit 16
+set feed_copies 0
+set busiest 0
+dict for {feed _} $feed_nets {
+  set loads {}
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  set busiest [expr {max($busiest, [llength $loads])}]
+  set parts [expr {int(ceil([llength $loads] / double($feed_limit)))}]
+  if {$parts < 2} {
+    continue
+  }
+  set driver [driver_of $feed]
+  set source [input_net $driver]
+  set first 1
+  foreach part [split_by_location $loads $parts] {
+    set sum_x 0
+    set sum_y 0
+    foreach item $part {
+      incr sum_x [lindex $item 1]
+      incr sum_y [lindex $item 2]
+    }
+    set count [llength $part]
+    if {$first} {
+      $driver setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      set first 0
+      continue
+    }
+    set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_feed_$feed_copies"]
+    set net [odb::dbNet_create $block "[$feed getName]_feed_$feed_copies"]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect $source
+    [$copy findITerm Y] connect $net
+    foreach item $part {
+      [lindex $item 0] disconnect
+      [lindex $item 0] connect $net
+    }
+    $copy setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $copy setPlacementStatus PLACED
+    incr feed_copies
+  }
+}
+puts "gate copies on leaf feeds: [dict size $gate_flops], $removed empty leaf buffers removed, busiest feed $busiest loads, $feed_copies feed driver copies"
+global_connect
+
+# UPPER LEVELS
+# A tree net that drives only buffers gets the trunk rule.
+set upper 0
+foreach net $region_nets {
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set only_buffers 1
+    set next {}
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend next $output
+        }
+      } else {
+        set only_buffers 0
+      }
+    }
+    if {$only_buffers && $current ni $region_nets} {
+      assign_ndr -ndr clock_trunk -net [$current getName]
+      incr upper
+    }
+    lappend queue {*}$next
+  }
+}
+puts "tree nets on the trunk rule: $upper"
 
 # MACROS ON THE REGISTER TREE
-# Each macro clock pin gets a buffer of its own at the pin, driven by the net that feeds the nearest leaf buffer of
-# its group's tree, so the macro is clocked with the free flops of that leaf and a gate delay ahead of its bank-port
-# registers, which adds to the SRAM inputs' hold margin.
+# Each macro clock pin gets a BUFx24 of its own at the pin, one level above the nearest leaf buffer of its group's
+# tree: the pin's 25 fF made the macro pins the latest sinks at the flops' depth (first build of this tree), and the
+# balance pads them back. An early macro clock also adds to the SRAM inputs' hold margin.
 proc leaf_buffers {root} {
   set leaves {}
   set nets [list $root]
@@ -411,7 +556,7 @@ proc leaf_buffers {root} {
   return $leaves
 }
 
-set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set macro_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 dict for {inst root} $macro_roots {
   set pin [[$inst findITerm clk] getBBox]
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
@@ -432,7 +577,8 @@ dict for {inst root} $macro_roots {
   set buffer [odb::dbInst_create $block $macro_buffer "clkbuf_macro_[$inst getName]"]
   set net [odb::dbNet_create $block "clk_macro_[$inst getName]"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  set feed_driver [driver_of [[$nearest findITerm A] getNet]]
+  [$buffer findITerm A] connect [input_net $feed_driver]
   [$buffer findITerm Y] connect $net
   [$inst findITerm clk] connect $net
   set outline [$inst getBBox]

@@ -4,7 +4,7 @@ set_rc
 
 # LAYERS
 # Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only the grid.
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 

@@ -1,21 +1,7 @@
 source flow/backend_setup.tcl
 read_stage
 set_rc
-set_routing_layers -signal M2-M7 -clock M4-M7
-
-# TRUNK RULE
-# The trunk, feeds and spines keep twice the width and spacing on M6 and M7 only. On M4 and M5 their wide jogs broke
-# the Rect Only rule, and detailed routing stalled at 21 such markers (fourth routed database, 19th iteration).
-set tech [[ord::get_db] getTech]
-set rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
-if {$rule ne "NULL"} {
-  foreach name {M4 M5} {
-    set layer [$tech findLayer $name]
-    set layer_rule [$rule getLayerRule $layer]
-    $layer_rule setWidth [$layer getWidth]
-    $layer_rule setSpacing [$layer getSpacing]
-  }
-}
+set_routing_layers -signal M2-M7 -clock M5-M7
 
 # DETAILED ROUTE
 # The global route's guides travel in the database.

@@ -96,6 +96,38 @@ foreach inst $flops {
 set total [llength $flops]
 set third [expr {int(round($total / 3.0))}]
 set by_x [lsort -command {apply {{a b} {expr {[centre_x $a] - [centre_x $b]}}}} $core_flops]
+
+# CENTRAL GAP
+# Every core flop above the band between the two sample macros that bound the central gap belongs to group 1, so
+# that one group's tree reaches up the gap. The band boundaries then balance the groups around it.
+set macro_edges {}
+set band_top 1e12
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match *g_sample* [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend macro_edges [list [$box xMin] [$box xMax]]
+    set band_top [expr {min($band_top, [$box yMin])}]
+  }
+}
+set macro_edges [lsort -integer -index 0 $macro_edges]
+set gap_west 0
+set gap_east 0
+for {set index 1} {$index < [llength $macro_edges]} {incr index} {
+  set west [lindex $macro_edges [expr {$index - 1}] 1]
+  set east [lindex $macro_edges $index 0]
+  if {$east - $west > $gap_east - $gap_west} {
+    set gap_west $west
+    set gap_east $east
+  }
+}
+set gap_flops [dict create]
+foreach inst $core_flops {
+  if {[centre_y $inst] > $band_top && [centre_x $inst] > $gap_west && [centre_x $inst] < $gap_east} {
+    dict set gap_flops $inst 1
+  }
+}
+puts [format "central gap from %.1f to %.1f um above %.1f um: %d core flops in group 1" [expr {$gap_west / $dbu}] \
+  [expr {$gap_east / $dbu}] [expr {$band_top / $dbu}] [dict size $gap_flops]]
 set gated_flops [dict create]
 foreach inst $core_flops {
   if {$gate($inst) ne "NULL"} {
@@ -114,6 +146,9 @@ for {set round 0} {$round < 20} {incr round} {
   foreach inst $ring_flops {
     set location_group($inst) 1
   }
+  dict for {inst _} $gap_flops {
+    set location_group($inst) 1
+  }
   foreach first [array names second_stage] {
     set location_group($second_stage($first)) $location_group($first)
   }
@@ -129,6 +164,9 @@ for {set round 0} {$round < 20} {incr round} {
         set location_group($inst) $main
       }
     }
+  }
+  dict for {inst _} $gap_flops {
+    set location_group($inst) 1
   }
   set group_count [dict create 0 0 1 0 2 0]
   foreach inst $flops {

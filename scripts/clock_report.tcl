@@ -8,8 +8,8 @@ if {[info exists ::env(SPEF)]} {
   foreach corner $corners {
     read_spef -corner $corner [string map [list CORNER $corner] $::env(SPEF)]
   }
-} elseif {[info exists ::env(ROUTED)]} {
-  estimate_parasitics -global_routing
+} elseif {[info exists ::env(GLOBAL_ROUTE)]} {
+  global_route_parasitics
 } else {
   estimate_parasitics -placement
 }

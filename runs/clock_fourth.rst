@@ -1,0 +1,87 @@
+Run clock_fourth: the fourth clock design
+=========================================
+
+The third clock design gave 394.6 ps of core_clk insertion at SS in the release 1.0 run, against 350 ps. Its
+latest sinks sat about 40 um from the mux cluster behind a 104 um spine of three BUFx12f, a tree builder's root
+stacked at the spine's end, three to four tree levels and the gate copy one gate delay behind the free flops. We
+planned a fourth design (RSB specification, section Clock tree and insertion delay), had the plan reviewed on its
+own (CR1 to CR8 in the design review) and built it from the frozen RTL of commit 2d38d63 in one build folder, which
+was empty at the start. The flow scripts are those of the commit that adds this record. Each tree was judged with
+scripts/clock_report.tcl on a global route before any detailed routing.
+
+Design
+------
+
+- Trunk of two BUFx24 instead of three BUFx16f; each mux drives one BUFx24 group driver.
+- 30 regions of at most 600 sinks within 60 um (8 to 11 a core group, 2 for the ring), each with a BUFx24 driver in
+  the cluster and its own tree; 11 region wires over 120 um got a BUFx24 halfway.
+- Gate copies are leaf drivers: 578 copies went back onto the nets that feed the leaves that held their flops, 223
+  leaf buffers were left empty and removed, and 34 feed nets over 16 loads were cut, each part on a copy of its driver
+  (the busiest had 39 loads before the cut).
+- Every core flop in the central gap is in group 1 (1,251 flops); the scan groups read +2.48%, -2.40% and -0.08%.
+- The balance works on the global route: 5 leaf drivers strengthened, 40 region pads (BUFx24) and 52 leaf pads
+  (BUFx4), against 517 pads in the release 1.0 run.
+
+Trees judged on the global route
+--------------------------------
+
+=====================================================  =============================  ===========================
+tree                                                   SS arrival before balance      kept
+=====================================================  =============================  ===========================
+regions, clock nets on M6 and M7 only                  235.1 to 346.5 ps              no: the global route had
+                                                                                      not converged after three
+                                                                                      rounds of 50 iterations
+regions, clock nets on M4 to M7                        264.7 to 391.2 ps              no: long runs on M4
+regions, clock nets on M5 to M7                        241.3 to 349.8 ps              yes
+as kept, far regions on copies of the mux gate, and    250.4 to 364.5 ps              no
+BUFx24 tree roots
+as kept, leaves within 15 ps of the latest raised one  307.1 to 355.3 ps after        no: the raised leaves load
+level (20 leaves)                                      balance (kept: 303.0 to        the upper nets
+                                                       350.3 ps)
+=====================================================  =============================  ===========================
+
+The first build, with the macro clock buffers at the depth of the flops, had the SRAM clock pins latest (344.4 ps
+on the global route): the pin's 25 fF makes that stage slower than a leaf's, so they went one level up. The first
+balance padded a region whose latest leaf was already near the top and raised the insertion from 346.5 to 366.1 ps;
+a region pad now needs room below the latest leaf.
+
+Kept tree after the balance, global route (``make`` stage clock-balance, scripts/clock_report.tcl with
+GLOBAL_ROUTE=1): func arrival at SS 303.0 to 350.3 ps, skew 47.3 ps.
+
+Routed database
+---------------
+
+The route stage finished with 0 violations and 0 antenna violations. Hold cells added by stage: func 898, shift
+29, scan_en 4, capture 113, func again 3, global route 355 (release 1.0: func alone 1,348).
+
+Clock report on the routed database before the ECO, with a scratch extraction by the final stage's commands
+(extract_parasitics with the platform's rules, one SPEF for both corners):
+
+=====  =======  =========  ==============  ==============  ==============  ========  ==========
+corner group    sinks      min (ps)        mean (ps)       max (ps)        skew      root to
+                                                                           (ps)      mux (ps)
+=====  =======  =========  ==============  ==============  ==============  ========  ==========
+SS     0        3,178      281.6           310.7           339.3           57.7      113.3
+SS     1        2,872      296.7           315.1           343.0           46.3      113.5
+SS     2        3,099      286.9           307.9           328.9           42.0      113.6
+SS     all      9,149      281.6                           343.0           61.4
+FF     0        3,178      198.5           217.2           240.7           42.2      80.8
+FF     1        2,872      204.5           219.7           237.7           33.2      80.8
+FF     2        3,099      201.5           214.3           226.4           24.9      80.9
+FF     all      9,149      198.5                           240.7           42.2
+=====  =======  =========  ==============  ==============  ==============  ========  ==========
+
+::
+
+    slow insertion 343.0 ps (limit 350) at u_coeff_bank.g_word[22].active_word[26]$_SDFF_PP0_/CLK
+    slow earliest 281.6 ps at u_bank_s0_b1.g_sample.u_sram.u_macro/clk
+    slow skew 61.4 ps (limit 80)
+    slow macro clock pins 281.6 to 310.9 ps
+    fast insertion 240.7 ps (limit 350) at u_bank_s1_b2.wdata_q[12]$_SDFF_PP0_/CLK
+    fast skew 42.2 ps (limit 80)
+    PASS
+
+Both limits are met at both corners, 7.0 ps inside the insertion limit at SS. The plan's own targets, 320 ps and
+60 ps of skew, are not: the extraction gives 343.0 ps and 61.4 ps. The global route read the latest leaf 7.3 ps
+later than the extraction, and the macro clock pins, which the balance brought to the flops on the global route,
+come out 30 ps early on the extraction, where they set the earliest sink.
