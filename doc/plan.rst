@@ -410,9 +410,11 @@ Nothing is padded above the target, so the latest leaf sets the insertion. The s
 Budget
 ------
 
-The stage delays below were timed at SS and FF by one test netlist each, with the kit's Liberty, the platform's wire
-values and 5% late derate on the path, for the latest sink (group 0 at the west end). The FF column is timed, not
-scaled.
+The stage delays below come from test netlists of each segment, timed at SS and FF with the kit's Liberty, the
+platform's wire values and 5% late derate, for the latest sink (group 0 at the west end), with the group driver and
+the region repeaters that the review asked for added by estimate. The FF column is timed, not scaled. On the routed
+database of run clock_fourth the latest sink read 343.0 ps at SS and 240.7 ps at FF, with 113.3 ps from the pin to
+the mux output at SS, so the path takes about 35 ps more than this budget, 12 ps of it up to the mux output.
 
 =========================================  ============  ========  ========
 segment (latest sink)                      length (um)   SS (ps)   FF (ps)

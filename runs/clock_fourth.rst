@@ -9,6 +9,15 @@ own (CR1 to CR8 in the design review) and built it from the frozen RTL of commit
 was empty at the start. The flow scripts are those of the commit that adds this record. Each tree was judged with
 scripts/clock_report.tcl on a global route before any detailed routing.
 
+.. image:: pictures/clock_fourth.png
+
+.. image:: pictures/clock_fourth_clock.png
+
+The pictures are of the routed database before the ECO (scripts/layout_picture.tcl, and scripts/clock_picture.tcl on
+the sign-off command's SS parasitics of ECO check 1). The SRAM clock pins (blue squares) are the earliest sinks, and
+the latest are a few coefficient-bank flops of group 1 (343.0 ps) and the bank-port registers of s1b1 and s1b2 in
+group 0 (up to 339.3 ps), at the top of the band west of the central gap.
+
 Design
 ------
 
@@ -54,8 +63,8 @@ Routed database
 The route stage finished with 0 violations and 0 antenna violations. Hold cells added by stage: func 898, shift
 29, scan_en 4, capture 113, func again 3, global route 355 (release 1.0: func alone 1,348).
 
-Clock report on the routed database before the ECO, with a scratch extraction by the final stage's commands
-(extract_parasitics with the platform's rules, one SPEF for both corners):
+Clock report on the routed database before the ECO, on the sign-off command's SS and FF parasitics of ECO check 1
+(a scratch extraction with the final stage's commands gave the same figures):
 
 =====  =======  =========  ==============  ==============  ==============  ========  ==========
 corner group    sinks      min (ps)        mean (ps)       max (ps)        skew      root to

@@ -1,5 +1,18 @@
 # Changelog
 
+## Unreleased
+
+- Fourth clock design (RSB specification, section Clock tree and insertion delay; review rows CR1 to CR8): a trunk
+  of two BUFx24, a group driver behind each mux, 30 regions each fed from the mux cluster by its own BUFx24 with a
+  tree rooted in the region, gate copies as leaf drivers, clock nets that drive no sink on M5 to M7, every core flop
+  of the central gap in group 1, and a balance on global-route parasitics that pads early regions at their driver.
+  Run clock_fourth: 343.0 / 61.4 ps of insertion and skew at SS and 240.7 / 42.2 ps at FF on the routed database
+  before the ECO (release 1.0: 394.6 / 68.8 and 285.3 / 64.8).
+- ECO stage: each check also runs sign-off's routing and lvs, and a failed routing, lvs or parasitics item stops the
+  ECO; the routing step fails on any marker and reroutes only the nets near a failing pin instead of the whole block;
+  an instance that shares a net's name fails the stage instead of being renamed late (make test-eco).
+- No release run of these scripts yet.
+
 ## 1.0 (commit d7b18d6)
 
 Release 1.0 is commit d7b18d6, RTL of commit 2d38d63. Its clean-checkout `make NUM_CORES=8 -k signoff
