@@ -94,3 +94,42 @@ Both limits are met at both corners, 7.0 ps inside the insertion limit at SS. Th
 60 ps of skew, are not: the extraction gives 343.0 ps and 61.4 ps. The global route read the latest leaf 7.3 ps
 later than the extraction, and the macro clock pins, which the balance brought to the flops on the global route,
 come out 30 ps early on the extraction, where they set the earliest sink.
+
+ECO
+---
+
+ECO check 1 ran the sign-off command's routing, lvs, parasitics and slack checks on the routed database (41 min at
+-j 8, of which the routing check took 2,176 s): routing 6 of 6, lvs 7 of 7 and parasitics 3 of 3 passed, so the ECO
+went on; slack passed 64 of 72 items::
+
+    fail setup/func/SS: -0.051249 ns, u_ingest.b_wr_bank[0] to u_bank_s3_b2.addr_q[7]; 14 of 19898 endpoints miss
+    fail hold/func/FF: -0.004001 ns, ring_in_frame[33] to u_ring_node.ring_addr[1]; 3 of 19875 endpoints miss
+    fail setup/bist/SS: -0.006844 ns, u_realign.flush_count[0] to u_realign.u_filter.u_gate_pipe.u_icg_part385/ENA
+    fail hold/shift/FF: -0.002933 ns, scan_in[21] to u_detector_port.buffer_b[7][15]/SI; 1 endpoint
+    fail hold/capture/FF: -0.060243 ns, scan_en to u_realign.u_filter.s4_coeff[5][13]/SE; 11 of 29785 endpoints miss
+
+Round 1: the slew session added 60 cells on 119 nets (6 buffers on 2 nets by the load split), func made 9 threshold
+swaps and 13 hold cells, bist nothing.
+Capture made 28 hold cells at 20 endpoints and shift 24 scan_out port buffers; 231 nets went to the routing step.
+
+The routing step did not end. Its detailed route reached 56 violations after the 2nd optimization iteration and then
+stopped with an exception from the router at the start of the next iteration, so the stage failed and wrote no
+database, as it now must. The router's lines from 5_eco_1_route.log::
+
+    [INFO DRT-0195] Start 2nd optimization iteration.
+        Completing 100% with 56 violations.
+    [INFO DRT-0199]   Number of violations = 56.
+    Total wire length = 643251 um.
+    [INFO DRT-0195] Start 3rd guides tiles iteration.
+    Error: eco_route.tcl, 329 vector<bool>::_M_fill_insert
+
+The exception is neither DRT-1231 nor DRT-0229, so the local reroute did not apply. The route of 231 changed nets
+started with 1,958 violations after its 0th iteration, far more than the 0 of the release 1.0 round, which suggests
+that much more than the changed nets was routed again; the routing step now reads the func constraints before its
+global route, so that the router takes clock nets as clocks, and that change is the first suspect. No smaller case
+was made. ECO checks 2 to 4, the final stage, the own checks and a whole sign-off run were not run on this tree.
+
+What limits the design: the path from the pin to the mux output takes 113.3 ps at SS, and below the mux five to six
+stages (group driver, region driver, repeater, tree root, feed driver, leaf driver) take about 230 ps for the
+latest sinks. The balance works on the global route, which read the latest leaf 7.3 ps later than the extraction
+and the SRAM clock pins about 30 ps later, so the extraction's skew (61.4 ps at SS) is over the 60 ps target.

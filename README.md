@@ -89,7 +89,10 @@ Open (each in signoff/pending with its figure, or listed here):
   global placer (GPL-0301), so only the bank-port registers are held, by a FIRM seed.
 - The ECO now stops on any failed routing, lvs or parasitics item, fails on any routing marker and reroutes only
   the nets near a failing pin (tests/eco). The local reroute has run only on a small block in the tests; on the full
-  block it has not yet been needed, so whether it converges there is not known.
+  block it has not yet been needed. On the fourth tree (run clock_fourth) the routing step of ECO round 1 stopped with
+  an exception from the detailed router (vector<bool>::_M_fill_insert) after 56 violations, so the stage failed and
+  the ECO, final stage and sign-off of that tree have not been run; the routing step routed far more than the 231
+  changed nets, and the func constraints that it now reads before its global route are the first suspect.
 - The own checks ran in a second make invocation beside the sign-off run, in the same clone and build folder, with
   every flow stage unchanged (runs/release_1_0.rst).
 - Mutant 11 survives: it inverts scan_en at group 0's clock mux, whose two test inputs are both scan_clk_0, so no
