@@ -20,6 +20,7 @@ release run            2d38d63      routed, GDS     6           +18.8 / 0 (SS)  
 route_sixth            2d38d63      routed          6           +5.0 / 0 (SS, est.)  = func             +5.0 (FF)   0           0 (router)       not counted
 release_second          2d38d63      routed, GDS     6           +5.4 / 0 (SS)        = func             +3.5 (FF)   0           0 (router)       not counted
 release_1_0            2d38d63      routed, GDS     6           +5.4 / 0 (SS)        +9.4 / 0           +2.5 (FF)   0           0 (sign-off)     8,818
+clock_fourth           2d38d63      ECO round 1     6           -51.2 / -98.6 (SS)   -6.8 / -30.0       -60.2 (FF)  0           0 (sign-off)     not counted
 =====================  ===========  ==============  ==========  ===================  =================  ==========  ==========  ===============  ================
 
 Routed rows give sign-off's slack after the ECO stage where a whole sign-off run exists (route_third), else the
@@ -33,3 +34,5 @@ is the scan_en leaf trial, judged on its routed database by the sign-off command
 second func session's placement estimate.
 release_second (runs/release_second.rst, commit 465c876) read SIGNOFF FAIL on one open net; its slack is
 sign-off's. release_1_0 (runs/release_1_0.rst, commit d7b18d6) is the release: SIGNOFF PASS, 28 checks.
+clock_fourth (runs/clock_fourth.rst) is the fourth clock design; its slack is sign-off's before the ECO, whose first
+routing step stopped on a router exception.
