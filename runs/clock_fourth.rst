@@ -126,8 +126,9 @@ database, as it now must. The router's lines from 5_eco_1_route.log::
 The exception is neither DRT-1231 nor DRT-0229, so the local reroute did not apply. The route of 231 changed nets
 started with 1,958 violations after its 0th iteration, far more than the 0 of the release 1.0 round, which suggests
 that much more than the changed nets was routed again; the routing step now reads the func constraints before its
-global route, so that the router takes clock nets as clocks, and that change is the first suspect. No smaller case
-was made. ECO checks 2 to 4, the final stage, the own checks and a whole sign-off run were not run on this tree.
+global route, so that the router takes clock nets as clocks, but a second try with the constraints read only for
+the local reroute also stood at about 1,750 violations in its 0th iteration, so that is not the cause. The cause is
+not found and no smaller case was made; the second try had not ended when this record was written. ECO checks 2 to 4, the final stage, the own checks and a whole sign-off run were not run on this tree.
 
 What limits the design: the path from the pin to the mux output takes 113.3 ps at SS, and below the mux five to six
 stages (group driver, region driver, repeater, tree root, feed driver, leaf driver) take about 230 ps for the

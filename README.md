@@ -92,7 +92,7 @@ Open (each in signoff/pending with its figure, or listed here):
   block it has not yet been needed. On the fourth tree (run clock_fourth) the routing step of ECO round 1 stopped with
   an exception from the detailed router (vector<bool>::_M_fill_insert) after 56 violations, so the stage failed and
   the ECO, final stage and sign-off of that tree have not been run; the routing step routed far more than the 231
-  changed nets, and the func constraints that it now reads before its global route are the first suspect.
+  changed nets, for a reason not yet found (not the func constraints that it reads before its global route).
 - The own checks ran in a second make invocation beside the sign-off run, in the same clone and build folder, with
   every flow stage unchanged (runs/release_1_0.rst).
 - Mutant 11 survives: it inverts scan_en at group 0's clock mux, whose two test inputs are both scan_clk_0, so no
