@@ -19,91 +19,83 @@ foreach list [split $::env(NET_LISTS)] {
 }
 puts "ECO routing: [dict size $changed] nets changed"
 
-# CLOCK NETS
-# The global router takes the clock nets from the constraints. The nets routed again around a failing pin can be
-# clock nets, which must stay on the clock layers.
-estimate_parasitics -placement
-read_mode func
+# GUIDES
+# The nets to route again lose their wires and guides and take those that flow/eco_guides.tcl finds for them, in a
+# session of its own on a copy of this session's database, by a global route of them alone around every other net's
+# wires; every other net keeps its wires and guides. The incremental global route gave no guide to a net that an earlier session had made, and guides drawn
+# over such a net's pins took it through the mux cluster on M1 to M3 alone (round 1 of run clock_fourth: 125 such
+# nets, 1,958 violations after the 0th iteration, then a router exception).
+proc global_guides {names name} {
+  set ::guide_file $::base.$name.guides
+  set list $::base.$name.nets
+  set file [open $list w]
+  puts $file [join $names "\n"]
+  close $file
+  file delete $::guide_file
+  write_db $::base.$name.odb
+  set input $::env(IN)
+  set ::env(IN) $::base.$name.odb
+  set ::env(NETS) $list
+  set ::env(GUIDES) $::guide_file
+  set ::env(CONGESTION) $::base.$name.congestion.rpt
+  set failed [catch {exec [info nameofexecutable] -no_init -exit flow/eco_guides.tcl >@ stdout 2>@ stderr} message]
+  set ::env(IN) $input
+  if {$failed} {
+    error "ECO routing: flow/eco_guides.tcl failed: $message"
+  }
+  if {![file exists $::guide_file]} {
+    error "ECO routing: no guides from flow/eco_guides.tcl ($::guide_file)"
+  }
+  file delete $::base.$name.odb
+}
 
-# INCREMENTAL GLOBAL ROUTE
-# The router starts from the routed database and routes again only the nets that it is told of while incremental.
-# The edits were made in earlier sessions, so each net to route loses its wires here and has one pin taken off and
-# put back, which marks it for the router and gets it new guides. Every other net keeps its wires and guides.
-set_global_routing_layer_adjustment M2-M7 0.25
-proc route_global {names report} {
+proc replace_routes {names} {
   set block [ord::get_db_block]
-  global_route -start_incremental
+  set tech [ord::get_db_tech]
+  set wanted [dict create]
   foreach name $names {
+    dict set wanted $name {}
+  }
+  set file [open $::guide_file]
+  while {[gets $file line] >= 0} {
+    if {[dict exists $wanted [lindex $line 0]]} {
+      dict lappend wanted [lindex $line 0] [lrange $line 1 end]
+    }
+  }
+  close $file
+  set guides 0
+  dict for {name records} $wanted {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      $iterm disconnect
-      $iterm connect $net
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins >= 2 && [llength $records] == 0} {
+      error "ECO routing: the global route gave net $name no guide"
+    }
+    foreach record $records {
+      lassign $record layer via x1 y1 x2 y2 congested
+      odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] [odb::new_Rect $x1 $y1 $x2 $y2] \
+        $congested
+      incr guides
     }
   }
-  global_route -end_incremental -congestion_report_file $report
+  puts "ECO routing: [dict size $wanted] nets lose their wires and take $guides guides of the global route"
 }
-
-# NETS WITHOUT GUIDES
-# The incremental router gives no guide to a net that it did not know before, such as the one between a hold cell
-# and its pin, and the detailed router skips a net without guides in silence. Each such net gets guides over the box
-# of its pins, from M1 up to the layer of its highest pin (M4 at a macro).
-proc guide_pin_boxes {names} {
-  set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
-  set guided 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {[llength [$net getGuides]] > 0} {
-      continue
-    }
-    set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
-    set top 3
-    foreach iterm [$net getITerms] {
-      foreach mpin [[$iterm getMTerm] getMPins] {
-        foreach box [$mpin getGeometry] {
-          if {[$box getTechLayer] ne "NULL"} {
-            set top [expr {max($top, [[$box getTechLayer] getRoutingLevel])}]
-          }
-        }
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-          lappend boxes $box
-          set top [expr {max($top, [[$box getTechLayer] getRoutingLevel])}]
-        }
-      }
-    }
-    if {[llength $boxes] < 2} {
-      continue
-    }
-    set area [odb::new_Rect [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] \
-      [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] \
-      [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]]
-    for {set level 1} {$level <= $top} {incr level} {
-      set layer [$tech findRoutingLayer $level]
-      odb::dbGuide_create $net $layer $layer $area 0
-    }
-    incr guided
-  }
-  puts "ECO routing: $guided new nets given guides over their pins"
-}
-
-route_global [dict keys $changed] ${base}_congestion.rpt
-guide_pin_boxes [dict keys $changed]
 
 # DETAILED ROUTE
 # The router's log is captured as it prints, since DRT-1231 names its pin only there. Any marker left, or a DRC report
 # that cannot be read, stops the stage before the database is written.
-proc route_detail {report} {
+# A route of the changed nets or of the nets around a failing place stops after 24 iterations: the 43 markers that
+# stalled the local reroute of round 1 of run clock_fourth stood from the 3rd iteration to the 60th.
+proc route_detail {report {iterations 64}} {
   file delete $report
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $report -save_guide_updates -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $report -save_guide_updates -verbose 1 -droute_end_iter $iterations} \
+    message]
   set ::route_log [utl::teeStringEnd]
   if {$failed} {
     error $message
@@ -247,6 +239,36 @@ proc failing_places {log} {
   return $places
 }
 
+# Each marker of the router's DRC report as a place: its first signal net, its box and no guide
+proc marker_places {report} {
+  set block [ord::get_db_block]
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set places {}
+  foreach item [lrange [regexp -all -inline -indices -line {^\s*violation type:} $text] 0 end] {
+    set start [lindex $item 0]
+    set next [string first "violation type:" $text [expr {[lindex $item 1] + 1}]]
+    set entry [string range $text $start [expr {$next < 0 ? "end" : $next - 1}]]
+    if {![regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $entry -> x1 y1 x2 y2]} {
+      error "ECO routing: a marker in $report has no box: [string trim $entry]"
+    }
+    set name ""
+    if {[regexp {srcs:([^\n]*)} $entry -> sources]} {
+      foreach source $sources {
+        regsub {^net:} $source {} source
+        set net [$block findNet $source]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          set name $source
+          break
+        }
+      }
+    }
+    lappend places [list $name [lmap value [list $x1 $y1 $x2 $y2] {$block micronsToDbu $value}] ""]
+  }
+  return $places
+}
+
 # Every signal net with a pin or a wire that meets one of the boxes
 proc nets_near {boxes} {
   set block [ord::get_db_block]
@@ -291,41 +313,88 @@ proc nets_near {boxes} {
   return [dict keys $near]
 }
 
+# FIRST ROUTE
+# Only the changed nets are routed again at first. Routing every net that met a cell added, moved or resized as well
+# (1,229 nets in round 1 of run clock_fourth) did worse: 15,376 violations after the 0th iteration and 1,302 after
+# the 1st, against 1,788 and 71 for the 231 changed nets alone, since the router keeps every other net's wires fixed
+# through its first three iterations and so routes more nets into the same space.
+set routed $changed
+global_guides [dict keys $routed] first
+replace_routes [dict keys $routed]
+
 # ROUTING AGAIN AROUND THE FAILING PLACES
-# The changed nets and every net with a pin or wire within 3 um of a failing place lose their wires and are routed
-# again, globally and then in detail, once. A second failure or any marker stops the stage. A guide at fault is taken
-# off first, because the global router keeps the guides of a net whose route it does not change.
-if {[catch {route_detail ${base}_drc.rpt} message]} {
-  if {![regexp {DRT-(1231|0229)} $message]} {
+# After DRT-1231, DRT-0229 or markers left, the nets of the first route and every net with a pin or wire within 3 um
+# of a failing place or marker lose their wires and guides, take new guides, and are routed again in detail, once; a
+# guide at fault goes with its net's others.
+proc route_again {message routed} {
+  set block [ord::get_db_block]
+  if {[regexp {DRT-(1231|0229)} $message]} {
+    set places [failing_places $::route_log]
+  } elseif {[regexp {^ECO routing: \d+ markers in (\S+),} $message -> report]} {
+    set places [marker_places $report]
+  } else {
     error $message
   }
-  set places [failing_places $::route_log]
   if {[llength $places] == 0} {
-    error "ECO routing: $message, and no failing pin or guide was found to route around"
+    error "ECO routing: $message, and no failing pin, guide or marker was found to route around"
   }
+  set label [expr {[regexp {DRT-\d+} $message found] ? $found : "marker"}]
   set reach [$block micronsToDbu 3.0]
-  set reroute $changed
-  set dropped {}
+  set reroute $routed
   set boxes {}
   foreach place $places {
     lassign $place name box guide
     lassign $box x1 y1 x2 y2
-    puts [format "ECO routing: %s at net %s, %.3f %.3f to %.3f %.3f um" $message $name \
-      [$block dbuToMicrons $x1] [$block dbuToMicrons $y1] [$block dbuToMicrons $x2] [$block dbuToMicrons $y2]]
-    dict set reroute $name 1
-    if {$guide ne "" && ![dict exists $dropped $guide]} {
-      dict set dropped $guide 1
-      odb::dbGuide_destroy $guide
+    puts [format "ECO routing: %s at net %s, %.3f %.3f to %.3f %.3f um" $label \
+      [expr {$name eq "" ? "(none)" : $name}] [$block dbuToMicrons $x1] [$block dbuToMicrons $y1] \
+      [$block dbuToMicrons $x2] [$block dbuToMicrons $y2]]
+    if {$name ne ""} {
+      dict set reroute $name 1
     }
     lappend boxes [list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]]
   }
   foreach name [nets_near $boxes] {
     dict set reroute $name 1
   }
-  puts "ECO routing: $message; [dict size $reroute] nets, [dict size $changed] of them changed, are routed again"
-  route_global [dict keys $reroute] ${base}_congestion_again.rpt
-  guide_pin_boxes [dict keys $reroute]
-  route_detail ${base}_drc_again.rpt
+  puts "ECO routing: $label; [dict size $reroute] nets, [dict size $::changed] of them changed, are routed again"
+  global_guides [dict keys $reroute] again
+  replace_routes [dict keys $reroute]
+  route_detail ${::base}_drc_again.rpt 24
+}
+
+# ROUTING THE WHOLE BLOCK AGAIN
+# The last resort, as the route stage routes: every signal and clock wire comes off, and a full global route and a
+# detailed route follow. In round 1 of run clock_fourth the changed nets' route stalled at 43 markers around the mux
+# cluster through 60 iterations after a local reroute of 399 nets, since the router keeps every other net's wires
+# fixed through its first three iterations and its later small-tile iterations did not clear them. The ECO is then not
+# metal-only, and the next check judges its timing on the new wires. Any marker left stops the stage.
+proc route_whole {message} {
+  set block [ord::get_db_block]
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "ECO routing: the local reroute failed ($message); $destroyed nets lose their wires and the block is\
+    routed again"
+  # The global router takes the clock nets from the constraints.
+  set_global_routing_layer_adjustment M2-M7 0.25
+  estimate_parasitics -placement
+  read_mode func
+  global_route -congestion_iterations 50 -congestion_report_file ${::base}_congestion_whole.rpt -verbose
+  route_detail ${::base}_drc_whole.rpt
+}
+
+if {[catch {route_detail ${base}_drc.rpt 24} message]} {
+  puts "ECO routing: first route: $message"
+  if {[catch {route_again $message $routed} again]} {
+    if {![regexp {DRT-(1231|0229)|^ECO routing: \d+ markers in } $again]} {
+      error $again
+    }
+    route_whole $again
+  }
 }
 check_antennas -report_file ${base}_antenna.rpt
 

@@ -95,7 +95,7 @@ def block(tmp_path_factory):
 
 
 def rerouted(output):
-    found = re.search(r"ECO routing: DRT-\d+; (\d+) nets, (\d+) of them changed, are routed again", output)
+    found = re.search(r"ECO routing: (?:DRT-\d+|marker); (\d+) nets, (\d+) of them changed, are routed again", output)
     assert found, "the step did not route again around the failing place"
     return int(found.group(1)), int(found.group(2))
 
@@ -112,6 +112,16 @@ def test_marker_stops_the_step(block):
     status, output, written = block.route("marker", fault="marker")
     assert status != 0 and not written
     assert re.search(r"ECO routing: 1 markers in \S+_drc.rpt", output)
+
+
+def test_marker_routes_its_neighbours_again(block):
+    status, output, written = block.route("marker_once", fault="marker_once")
+    assert re.search(r"ECO routing: first route: ECO routing: 1 markers in \S+_drc.rpt", output)
+    assert re.search(r"ECO routing: marker at net a3, [\d.]+ [\d.]+ to [\d.]+ [\d.]+ um", output)
+    nets, changed = rerouted(output)
+    assert changed == 2 and changed < nets < 3 * LANES
+    assert status == 0 and written
+    assert "ECO routing: 0 markers" in output
 
 
 def test_missing_drc_report_stops_the_step(block):
@@ -138,10 +148,19 @@ def test_port_without_access_routes_its_neighbours_again(block):
     rerouted(output)
 
 
-def test_second_access_failure_stops_the_step(block):
+def test_second_access_failure_routes_the_whole_block_again(block):
+    status, output, written = block.route("access_twice", fault="access_twice", PIN="nand4/B")
+    assert output.count("[ERROR DRT-1231] Pin nand4/B does not have access point") == 2
+    assert re.search(r"ECO routing: the local reroute failed \(DRT-1231\); \d+ nets lose their wires and the block is"
+                     r"\s+routed again", output)
+    assert status == 0 and written
+    assert re.search(r"ECO routing: 0 markers \(\S+_drc_whole.rpt\)", output)
+
+
+def test_third_access_failure_stops_the_step(block):
     status, output, written = block.route("access", fault="access", PIN="nand4/B")
     assert status != 0 and not written
-    assert output.count("[ERROR DRT-1231] Pin nand4/B does not have access point") == 2
+    assert output.count("[ERROR DRT-1231] Pin nand4/B does not have access point") == 3
 
 
 def test_unknown_pin_stops_the_step(block):
