@@ -3,7 +3,7 @@ Design review
 =============
 
 The plan has two design reviews, each of which reported only faults shown with a concrete case: the first gave
-DR1 to DR12, the second SR1 to SR5. A read of the third routed database and its scripts gave TR1 to TR8; TR9 and TR10 were found in runs route_fourth and route_fifth, TR11 in the second release run and TR12 in the release 1.0 run. The fourth clock design was reviewed on its own, from the requirements and the clock plan only, which gave CR1 to CR8. The fixes are in the RSB specification and the RSB interface. Each row names
+DR1 to DR12, the second SR1 to SR5. A read of the third routed database and its scripts gave TR1 to TR8; TR9 and TR10 were found in runs route_fourth and route_fifth, TR11 in the second release run, TR12 in the release 1.0 run and TR13 in run clock_fourth. The fourth clock design was reviewed on its own, from the requirements and the clock plan only, which gave CR1 to CR8. The fixes are in the RSB specification and the RSB interface. Each row names
 the test or run that covers it.
 
 ====  ========  ========================================  ======================================  ==============================
@@ -126,9 +126,9 @@ TR9   high      ECO hold cells stood at their cell's      Each ECO hold cell sta
                 wire at 455 ps (run route_fourth).                                                among the slew misses)
 TR10  medium    ECO routing stopped with DRT-1231 (an SE  eco_route.tcl catches DRT-1231 and      make test-eco (DRT-1231 and
                 pin without an access point among the     DRT-0229 and routes again the changed   DRT-0229 planted on a small
-                wires left in place), and routing again   and failing nets and every net within   routed block); the full-block
-                on the kept guides stalled at 189         3 um of a failing pin; any marker left  fallback of the release run
-                markers (run route_fifth).                fails the stage.                        is gone
+                wires left in place), and routing again   and failing nets and every net within   routed block); the whole-block
+                on the kept guides stalled at 189         3 um of a failing pin; any marker left  reroute is the last resort
+                markers (run route_fifth).                fails the stage.                        (TR13)
 TR11  high      The ECO slew session resized a cell in    The snapshot holds each cell's          sign-off parasitics and lvs,
                 place (AO21x1 to AO21x2); the net         footprint too: a resize sends its nets  runs route_sixth (the open net
                 snapshot held pins and locations only,    to the routing step, a threshold swap   shown) and release_1_0
@@ -143,6 +143,16 @@ TR12  high      The ECO passed a database that sign-off   Each ECO check also ru
                 fallback took every wire off. A gap       failing pins; every inserted buffer
                 spine buffer shared its net's name, so    and net is named apart where it is
                 every check read parasitics as failed.    made, and a clash fails the stage.
+TR13  high      On the fourth tree the ECO routing step   flow/eco_guides.tcl global-routes the   make test-eco (marker, second
+                flooded (1,958 violations after the 0th   nets to route alone around the kept     and third failures), run
+                iteration, then a router exception): the  wires; markers left get the local       clock_fourth (the tries and
+                incremental global route gave no guide    reroute; the whole block is routed      their counts)
+                to the 125 nets that earlier ECO          again only when that fails too, and
+                sessions had made, and guides drawn over  any marker then stops the stage. Each
+                their pins sent them across the mux       attempt runs in a session of its own.
+                cluster on M1 to M3. A later reroute in
+                the same session kept the same 43
+                markers.
 CR1   high      Twice the width (0.064 um) is in neither  The trunk rule is twice the spacing     run clock_fourth (sign-off drc)
                 the M6/M7 width table (0.032, 0.16, ...)  on M6 and M7, at the default width.
                 nor the M4/M5 one.

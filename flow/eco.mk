@@ -10,7 +10,7 @@
 # sign-off run that follows, since the command's electrical check added about 25 minutes to each check (12 sessions,
 # one after another).
 ECO_MODES = slew func bist capture shift
-ECO_INPUTS = flow/eco.tcl flow/eco_route.tcl flow/eco_guides.tcl flow/load_split.tcl $(BACKEND_SETUP) $(MODE_SDC)
+ECO_INPUTS = flow/eco.tcl flow/eco_route.tcl flow/eco_attempt.tcl flow/eco_guides.tcl flow/load_split.tcl $(BACKEND_SETUP) $(MODE_SDC)
 ECO_CHECK_INPUTS = $(SIGNOFF_CONFIG) $(MODE_SDC) scripts/eco_check_view.tcl scripts/eco_misses.py $(BACKEND_SETUP) \
                    $(PLATFORM_DIR)/KLayout/asap7.lyt
 

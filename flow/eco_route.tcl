@@ -1,414 +1,59 @@
-source flow/backend_setup.tcl
-read_stage
-set_rc
-set_routing_layers -signal M2-M7 -clock M5-M7
-set block [ord::get_db_block]
+# ECO ROUTING
+# The routing step of an ECO round routes again the nets that the round's sessions changed. It runs up to three
+# attempts, each in a session of its own from the step's input (flow/eco_attempt.tcl): the changed nets alone; after
+# DRT-1231, DRT-0229 or markers left, those nets and every net within 3 um of a failing place; and, when that fails
+# too, the whole block from a full global route. Any other failure, or a failure of the last attempt, stops the step
+# without a database. Each attempt has its own session because the detailed router keeps its own copy of the block
+# between runs in one session: in round 1 of run clock_fourth the local reroute and then the whole reroute, run in
+# the session whose first route had stopped on DRT-1231, both ended on the same 43 markers, while the same whole
+# reroute in a fresh session ended on none.
 set base $::env(REPORTS_DIR)/[file rootname [file tail $::env(OUT)]]
+set script [expr {[info exists ::env(ECO_ATTEMPT_SCRIPT)] ? $::env(ECO_ATTEMPT_SCRIPT) : "flow/eco_attempt.tcl"}]
+file delete $::env(OUT)
 
-# CHANGED NETS
-# Each ECO session of the round listed the nets whose pins changed or whose cells moved.
-set changed {}
-foreach list [split $::env(NET_LISTS)] {
-  set file [open $list]
-  foreach name [split [string trim [read $file]] "\n"] {
-    if {$name ne "" && [$block findNet $name] ne "NULL"} {
-      dict set changed $name 1
+# The attempt's failure message when its detailed route failed, nothing when it wrote the database; any other
+# failure stops the step.
+proc run_attempt {attempt} {
+  set failure $::base.$attempt.failure
+  file delete $failure
+  set ::env(ECO_ATTEMPT) $attempt
+  set failed [catch {exec [info nameofexecutable] -no_init -exit $::script >@ stdout 2>@ stderr} message]
+  unset ::env(ECO_ATTEMPT)
+  if {!$failed} {
+    if {![file exists $::env(OUT)]} {
+      error "ECO routing: the $attempt attempt ended without writing $::env(OUT)"
     }
+    return ""
   }
+  if {![file exists $failure]} {
+    error "ECO routing: the $attempt attempt stopped ($message)"
+  }
+  set file [open $failure]
+  set text [read -nonewline $file]
   close $file
-}
-puts "ECO routing: [dict size $changed] nets changed"
-
-# GUIDES
-# The nets to route again lose their wires and guides and take those that flow/eco_guides.tcl finds for them, in a
-# session of its own on a copy of this session's database, by a global route of them alone around every other net's
-# wires; every other net keeps its wires and guides. The incremental global route gave no guide to a net that an earlier session had made, and guides drawn
-# over such a net's pins took it through the mux cluster on M1 to M3 alone (round 1 of run clock_fourth: 125 such
-# nets, 1,958 violations after the 0th iteration, then a router exception).
-proc global_guides {names name} {
-  set ::guide_file $::base.$name.guides
-  set list $::base.$name.nets
-  set file [open $list w]
-  puts $file [join $names "\n"]
-  close $file
-  file delete $::guide_file
-  write_db $::base.$name.odb
-  set input $::env(IN)
-  set ::env(IN) $::base.$name.odb
-  set ::env(NETS) $list
-  set ::env(GUIDES) $::guide_file
-  set ::env(CONGESTION) $::base.$name.congestion.rpt
-  set failed [catch {exec [info nameofexecutable] -no_init -exit flow/eco_guides.tcl >@ stdout 2>@ stderr} message]
-  set ::env(IN) $input
-  if {$failed} {
-    error "ECO routing: flow/eco_guides.tcl failed: $message"
-  }
-  if {![file exists $::guide_file]} {
-    error "ECO routing: no guides from flow/eco_guides.tcl ($::guide_file)"
-  }
-  file delete $::base.$name.odb
+  return $text
 }
 
-proc replace_routes {names} {
-  set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
-  set wanted [dict create]
-  foreach name $names {
-    dict set wanted $name {}
-  }
-  set file [open $::guide_file]
-  while {[gets $file line] >= 0} {
-    if {[dict exists $wanted [lindex $line 0]]} {
-      dict lappend wanted [lindex $line 0] [lrange $line 1 end]
-    }
-  }
-  close $file
-  set guides 0
-  dict for {name records} $wanted {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    foreach guide [$net getGuides] {
-      odb::dbGuide_destroy $guide
-    }
-    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-    if {$pins >= 2 && [llength $records] == 0} {
-      error "ECO routing: the global route gave net $name no guide"
-    }
-    foreach record $records {
-      lassign $record layer via x1 y1 x2 y2 congested
-      odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] [odb::new_Rect $x1 $y1 $x2 $y2] \
-        $congested
-      incr guides
-    }
-  }
-  puts "ECO routing: [dict size $wanted] nets lose their wires and take $guides guides of the global route"
+proc local {failure} {
+  return [regexp {DRT-(1231|0229)|^ECO routing: \d+ markers in } $failure]
 }
 
-# DETAILED ROUTE
-# The router's log is captured as it prints, since DRT-1231 names its pin only there. Any marker left, or a DRC report
-# that cannot be read, stops the stage before the database is written.
-# A route of the changed nets or of the nets around a failing place stops after 24 iterations: the 43 markers that
-# stalled the local reroute of round 1 of run clock_fourth stood from the 3rd iteration to the 60th.
-proc route_detail {report {iterations 64}} {
-  file delete $report
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $report -save_guide_updates -verbose 1 -droute_end_iter $iterations} \
-    message]
-  set ::route_log [utl::teeStringEnd]
-  if {$failed} {
-    error $message
+set failure [run_attempt first]
+if {$failure ne ""} {
+  puts "ECO routing: first route: $failure"
+  if {![local $failure]} {
+    error $failure
   }
-  if {[catch {open $report} file]} {
-    error "ECO routing: no DRC report to read ($file)"
-  }
-  set markers [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-  set counted [drt::detailed_route_num_drvs]
-  if {$markers > 0 || $counted > 0} {
-    error "ECO routing: $markers markers in $report, $counted counted by the router"
-  }
-  puts "ECO routing: 0 markers ($report)"
-}
-
-# FAILING PLACES
-# On a routed block the detailed router can stop with DRT-1231, a pin without an access point, when the wires left in
-# place block every access to a pin (first ECO round of run route_fifth), or with DRT-0229, a guide that it cannot
-# split (second ECO round of the release run). Routing every net again from a full global route took hours and
-# once stalled at 189 markers, so only the nets around the failing places are routed again. DRT-0229 names only a
-# layer: the guides at fault are those on it that reach no guide of their net on the layers beside it and no pin of
-# the net, directly or through the guides that they touch, which leaves the router nothing to split them at.
-proc corners {box} {
-  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-
-# Touching counts unless overlap is asked for
-proc meets {box boxes {overlap 0}} {
-  lassign $box x1 y1 x2 y2
-  foreach other $boxes {
-    lassign $other u1 v1 u2 v2
-    if {$overlap ? ($x1 < $u2 && $u1 < $x2 && $y1 < $v2 && $v1 < $y2) :
-        ($x1 <= $u2 && $u1 <= $x2 && $y1 <= $v2 && $v1 <= $y2)} {
-      return 1
+  set failure [run_attempt again]
+  if {$failure ne ""} {
+    puts "ECO routing: local reroute: $failure"
+    if {![local $failure]} {
+      error $failure
     }
-  }
-  return 0
-}
-
-proc loose_guides {layer_name} {
-  set block [ord::get_db_block]
-  set level [[[ord::get_db_tech] findLayer $layer_name] getRoutingLevel]
-  set found {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
+    set failure [run_attempt whole]
+    if {$failure ne ""} {
+      error $failure
     }
-    set own {}
-    set beside {}
-    foreach guide [$net getGuides] {
-      set distance [expr {abs([[$guide getLayer] getRoutingLevel] - $level)}]
-      if {$distance == 0} {
-        lappend own [corners [$guide getBox]]
-        set guides([corners [$guide getBox]]) $guide
-      } elseif {$distance == 1} {
-        lappend beside [corners [$guide getBox]]
-      }
-    }
-    if {[llength $own] == 0} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      foreach mpin [[$iterm getMTerm] getMPins] {
-        foreach box [$mpin getGeometry] {
-          if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getRoutingLevel] == $level} {
-            lappend pins [corners [$iterm getBBox]]
-          }
-        }
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-          if {[[$box getTechLayer] getRoutingLevel] == $level} {
-            lappend pins [corners $box]
-          }
-        }
-      }
-    }
-    set held {}
-    set loose {}
-    foreach box $own {
-      if {[meets $box $beside 1] || [meets $box $pins]} {
-        lappend held $box
-      } else {
-        lappend loose $box
-      }
-    }
-    set grown 1
-    while {$grown} {
-      set grown 0
-      set still {}
-      foreach box $loose {
-        if {[meets $box $held]} {
-          lappend held $box
-          set grown 1
-        } else {
-          lappend still $box
-        }
-      }
-      set loose $still
-    }
-    foreach box $loose {
-      lappend found [list [$net getName] $box $guides($box)]
-    }
-    array unset guides
-  }
-  return $found
-}
-
-# Each place as its net, its box and the guide at fault, if any
-proc failing_places {log} {
-  set block [ord::get_db_block]
-  set places {}
-  foreach {line name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
-    if {[string match PIN/* $name]} {
-      set bterm [$block findBTerm [string range $name 4 end]]
-      if {$bterm eq "NULL"} {
-        error "ECO routing: the router names port $name, which the block lacks"
-      }
-      foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-          lappend places [list [[$bterm getNet] getName] [corners $box] ""]
-        }
-      }
-      continue
-    }
-    set split [string last / $name]
-    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
-    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$split + 1}] end]]}]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "ECO routing: the router names pin $name, which no net of the block reaches"
-    }
-    lappend places [list [[$iterm getNet] getName] [corners [$iterm getBBox]] ""]
-  }
-  foreach {line layer} [regexp -all -inline {DRT-0229\] genGuides_split split_indices is empty on (\w+)} $log] {
-    lappend places {*}[loose_guides $layer]
-  }
-  return $places
-}
-
-# Each marker of the router's DRC report as a place: its first signal net, its box and no guide
-proc marker_places {report} {
-  set block [ord::get_db_block]
-  set file [open $report]
-  set text [read $file]
-  close $file
-  set places {}
-  foreach item [lrange [regexp -all -inline -indices -line {^\s*violation type:} $text] 0 end] {
-    set start [lindex $item 0]
-    set next [string first "violation type:" $text [expr {[lindex $item 1] + 1}]]
-    set entry [string range $text $start [expr {$next < 0 ? "end" : $next - 1}]]
-    if {![regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $entry -> x1 y1 x2 y2]} {
-      error "ECO routing: a marker in $report has no box: [string trim $entry]"
-    }
-    set name ""
-    if {[regexp {srcs:([^\n]*)} $entry -> sources]} {
-      foreach source $sources {
-        regsub {^net:} $source {} source
-        set net [$block findNet $source]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          set name $source
-          break
-        }
-      }
-    }
-    lappend places [list $name [lmap value [list $x1 $y1 $x2 $y2] {$block micronsToDbu $value}] ""]
-  }
-  return $places
-}
-
-# Every signal net with a pin or a wire that meets one of the boxes
-proc nets_near {boxes} {
-  set block [ord::get_db_block]
-  set near [dict create]
-  foreach inst [$block getInsts] {
-    if {![meets [corners [$inst getBBox]] $boxes]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [meets [corners [$iterm getBBox]] $boxes]} {
-        dict set near [$net getName] 1
-      }
-    }
-  }
-  foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        if {[$bterm getNet] ne "NULL" && ![[$bterm getNet] isSpecial] && [meets [corners $box] $boxes]} {
-          dict set near [[$bterm getNet] getName] 1
-        }
-      }
-    }
-  }
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set shape [odb::dbWirePathShape]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $near [$net getName]]} {
-      continue
-    }
-    $paths begin [$net getWire]
-    while {![dict exists $near [$net getName]] && [$paths getNextPath $path]} {
-      while {[$paths getNextShape $shape]} {
-        if {[meets [corners [[$shape cget -shape] getBox]] $boxes]} {
-          dict set near [$net getName] 1
-          break
-        }
-      }
-    }
-  }
-  return [dict keys $near]
-}
-
-# FIRST ROUTE
-# Only the changed nets are routed again at first. Routing every net that met a cell added, moved or resized as well
-# (1,229 nets in round 1 of run clock_fourth) did worse: 15,376 violations after the 0th iteration and 1,302 after
-# the 1st, against 1,788 and 71 for the 231 changed nets alone, since the router keeps every other net's wires fixed
-# through its first three iterations and so routes more nets into the same space.
-set routed $changed
-global_guides [dict keys $routed] first
-replace_routes [dict keys $routed]
-
-# ROUTING AGAIN AROUND THE FAILING PLACES
-# After DRT-1231, DRT-0229 or markers left, the nets of the first route and every net with a pin or wire within 3 um
-# of a failing place or marker lose their wires and guides, take new guides, and are routed again in detail, once; a
-# guide at fault goes with its net's others.
-proc route_again {message routed} {
-  set block [ord::get_db_block]
-  if {[regexp {DRT-(1231|0229)} $message]} {
-    set places [failing_places $::route_log]
-  } elseif {[regexp {^ECO routing: \d+ markers in (\S+),} $message -> report]} {
-    set places [marker_places $report]
-  } else {
-    error $message
-  }
-  if {[llength $places] == 0} {
-    error "ECO routing: $message, and no failing pin, guide or marker was found to route around"
-  }
-  set label [expr {[regexp {DRT-\d+} $message found] ? $found : "marker"}]
-  set reach [$block micronsToDbu 3.0]
-  set reroute $routed
-  set boxes {}
-  foreach place $places {
-    lassign $place name box guide
-    lassign $box x1 y1 x2 y2
-    puts [format "ECO routing: %s at net %s, %.3f %.3f to %.3f %.3f um" $label \
-      [expr {$name eq "" ? "(none)" : $name}] [$block dbuToMicrons $x1] [$block dbuToMicrons $y1] \
-      [$block dbuToMicrons $x2] [$block dbuToMicrons $y2]]
-    if {$name ne ""} {
-      dict set reroute $name 1
-    }
-    lappend boxes [list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]]
-  }
-  foreach name [nets_near $boxes] {
-    dict set reroute $name 1
-  }
-  puts "ECO routing: $label; [dict size $reroute] nets, [dict size $::changed] of them changed, are routed again"
-  global_guides [dict keys $reroute] again
-  replace_routes [dict keys $reroute]
-  route_detail ${::base}_drc_again.rpt 24
-}
-
-# ROUTING THE WHOLE BLOCK AGAIN
-# The last resort, as the route stage routes: every signal and clock wire comes off, and a full global route and a
-# detailed route follow. In round 1 of run clock_fourth the changed nets' route stalled at 43 markers around the mux
-# cluster through 60 iterations after a local reroute of 399 nets, since the router keeps every other net's wires
-# fixed through its first three iterations and its later small-tile iterations did not clear them. The ECO is then not
-# metal-only, and the next check judges its timing on the new wires. Any marker left stops the stage.
-proc route_whole {message} {
-  set block [ord::get_db_block]
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  puts "ECO routing: the local reroute failed ($message); $destroyed nets lose their wires and the block is\
-    routed again"
-  # The global router takes the clock nets from the constraints.
-  set_global_routing_layer_adjustment M2-M7 0.25
-  estimate_parasitics -placement
-  read_mode func
-  global_route -congestion_iterations 50 -congestion_report_file ${::base}_congestion_whole.rpt -verbose
-  route_detail ${::base}_drc_whole.rpt
-}
-
-if {[catch {route_detail ${base}_drc.rpt 24} message]} {
-  puts "ECO routing: first route: $message"
-  if {[catch {route_again $message $routed} again]} {
-    if {![regexp {DRT-(1231|0229)|^ECO routing: \d+ markers in } $again]} {
-      error $again
-    }
-    route_whole $again
   }
 }
-check_antennas -report_file ${base}_antenna.rpt
-
-# NAMES
-# Verilog keeps instances and nets in one name space, and every stage names its cells and nets apart, so a clash is
-# an error here rather than a rename in the final stage.
-set clashes {}
-foreach inst [$block getInsts] {
-  if {[$block findNet [$inst getName]] ne "NULL"} {
-    lappend clashes [$inst getName]
-  }
-}
-if {[llength $clashes] > 0} {
-  error "ECO routing: [llength $clashes] instances share a net's name: [join $clashes {, }]"
-}
-
-write_stage
+puts "ECO routing: $::env(OUT) written"

@@ -123,12 +123,59 @@ database, as it now must. The router's lines from 5_eco_1_route.log::
     [INFO DRT-0195] Start 3rd guides tiles iteration.
     Error: eco_route.tcl, 329 vector<bool>::_M_fill_insert
 
-The exception is neither DRT-1231 nor DRT-0229, so the local reroute did not apply. The route of 231 changed nets
-started with 1,958 violations after its 0th iteration, far more than the 0 of the release 1.0 round, which suggests
-that much more than the changed nets was routed again; the routing step now reads the func constraints before its
-global route, so that the router takes clock nets as clocks, but a second try with the constraints read only for
-the local reroute also stood at about 1,750 violations in its 0th iteration, so that is not the cause. The cause is
-not found and no smaller case was made; the second try had not ended when this record was written. ECO checks 2 to 4, the final stage, the own checks and a whole sign-off run were not run on this tree.
+The exception is neither DRT-1231 nor DRT-0229, so the local reroute did not apply.
+
+ECO routing: the cause
+~~~~~~~~~~~~~~~~~~~~~~
+
+The next session took the routing step apart on the same databases, each try in a scratch folder (4 to 8 threads):
+
+=====================================================  ==========================================================
+try                                                    result
+=====================================================  ==========================================================
+detailed route of 5_route.odb, nothing changed         0 violations after the 0th iteration: the routed wires read
+                                                       back clean, so the tree's rules and layers are not the cause
+the same after an empty incremental global route       0 violations
+the routing step's own steps on round 1's database,    125 of the 231 changed nets, every one made by an ECO
+counting the nets without guides                       session (wire and load_slew buffers of the slew session, the
+                                                       load split, hold cells, port buffers), had no guide before
+                                                       or after the incremental global route; some were 100 um
+                                                       long, one had 82 pins
+the same, with the iteration-0 DRC report              1,788 markers, every one on a changed net, 666 nets in all,
+                                                       on M2 to M6, most around the mux cluster (x 140 to 220 um,
+                                                       y 40 to 80 um)
+=====================================================  ==========================================================
+
+The incremental global route routes again only the nets that it marks as changed while it runs, and it marked none of
+the nets that an earlier session had made; the step then drew guides over each such net's pins from M1 to its top
+pin layer, which sent nets up to 104 um long across the mux cluster on M1 to M3 alone. The release 1.0 round had
+fewer new nets and none through the cluster.
+
+The fix (flow/eco_guides.tcl): the nets to route lose their wires and guides and a global route of them alone, in a
+session of its own, routes them around every other net's wires (the router takes those off each tile's capacity);
+the routing step takes those guides. With it, round 1's 231 nets got 4,108 guides and the route read 1,788
+violations after the 0th iteration and 71 after the 1st, then stopped with DRT-1231 on
+u_detector_port.det_rd_addr[5]/SI in the 2nd. The router's code keeps every net that still has wires fixed through
+its first three iterations when it starts from a routed block (RipUpMode::INCR), so the changed nets are routed into
+whatever room is left, and in the mux cluster there is little. The local reroute of the 399 nets within 3 um of that
+pin then stalled at 43 markers from the 3rd iteration to the 60th (21 shorts on M2 to M5, 16 cut spacing on V5, all
+on changed nets, most within 20 um of the cluster). Routing also every net that met one of the 130 cells that the
+sessions had added or moved (1,229 nets) did worse: 13,674 violations after the 0th iteration and 648 after the 1st,
+then DRT-1231 again, and 15,376 / 1,302 on the reroute; it was not kept.
+
+A whole reroute of round 1's database in a fresh session (every signal and clock wire off, a full global route with
+the func constraints, a detailed route, 6 threads) reached 0 violations after 8 iterations (21,949, 3,178, 2,276,
+89, 5, 4, 4, 0; 643,640 um; 38 min), as the route stage does. The routing step was then made to try the changed
+nets first, then the local reroute around the failing pins and markers, each capped at 24 iterations, and the whole
+block only when both fail, all in one session. In ECO round 1 of the build folder (make, 14 threads) it did so: the
+first route stopped with DRT-1231 as before, the local reroute ended on 43 markers, and the whole reroute, with
+22,175, 3,279, 2,498 and 131 violations after its first four iterations, ended on the same 43 markers (the same nets
+and boxes) through its 64th iteration. The same whole reroute had ended on none in a fresh session, so the detailed
+router carries its copy of the block from one run to the next within a session, and the 43 markers of the local
+reroute are likely the same carry-over. Each attempt now runs in a session of its own from the step's input
+(flow/eco_route.tcl starts them, flow/eco_attempt.tcl is one attempt); the markers, the failure message and the
+router's log of a failed attempt are left in the reports folder for the next. The ECO is not metal-only in a round
+that needs the whole reroute, and the next check judges the new wires.
 
 What limits the design: the path from the pin to the mux output takes 113.3 ps at SS, and below the mux five to six
 stages (group driver, region driver, repeater, tree root, feed driver, leaf driver) take about 230 ps for the

@@ -11,6 +11,11 @@
 - ECO stage: each check also runs sign-off's routing and lvs, and a failed routing, lvs or parasitics item stops the
   ECO; the routing step fails on any marker and reroutes only the nets near a failing pin instead of the whole block;
   an instance that shares a net's name fails the stage instead of being renamed late (make test-eco).
+- ECO routing: the nets to route take guides from a global route of them alone around the kept wires
+  (flow/eco_guides.tcl), in place of the incremental global route, which gave no guide to nets made by earlier ECO
+  sessions; markers left after the first route get the local reroute too, and the whole block is routed again only
+  when that fails as well; each attempt runs in a session of its own, since the detailed router carried 43 markers
+  from one run to the next within a session (review row TR13, run clock_fourth).
 - No release run of these scripts yet.
 
 ## 1.0 (commit d7b18d6)

@@ -87,12 +87,13 @@ Open (each in signoff/pending with its figure, or listed here):
   stays until a release run confirms it. The design's own targets of 320 ps and 60 ps of skew are not met.
 - The ends of the logic band stay sparsely filled: placement regions for ingest and the detector port stop the
   global placer (GPL-0301), so only the bank-port registers are held, by a FIRM seed.
-- The ECO now stops on any failed routing, lvs or parasitics item, fails on any routing marker and reroutes only
-  the nets near a failing pin (tests/eco). The local reroute has run only on a small block in the tests; on the full
-  block it has not yet been needed. On the fourth tree (run clock_fourth) the routing step of ECO round 1 stopped with
-  an exception from the detailed router (vector<bool>::_M_fill_insert) after 56 violations, so the stage failed and
-  the ECO, final stage and sign-off of that tree have not been run; the routing step routed far more than the 231
-  changed nets, for a reason not yet found (not the func constraints that it reads before its global route).
+- The ECO stops on any failed routing, lvs or parasitics item and fails on any routing marker. Its routing step
+  (review row TR13, runs/clock_fourth.rst) gives the changed nets guides from a global route of them alone around
+  the kept wires, then tries the changed nets, the nets within 3 um of each failing pin or marker, and last the whole
+  block, each attempt in a session of its own. On the fourth tree, round 1's 231 changed nets run into the crowded
+  mux cluster: the first route stops with DRT-1231 (a pin without access) and the in-session reroutes kept 43
+  markers; a whole reroute in a fresh session routed clean. So the ECO is not metal-only there, and the local
+  reroute has not yet been seen to clear a failure on the full block.
 - The own checks ran in a second make invocation beside the sign-off run, in the same clone and build folder, with
   every flow stage unchanged (runs/release_1_0.rst).
 - Mutant 11 survives: it inverts scan_en at group 0's clock mux, whose two test inputs are both scan_clk_0, so no
