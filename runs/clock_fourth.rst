@@ -177,6 +177,12 @@ reroute are likely the same carry-over. Each attempt now runs in a session of it
 router's log of a failed attempt are left in the reports folder for the next. The ECO is not metal-only in a round
 that needs the whole reroute, and the next check judges the new wires.
 
+With that, round 1 again (make, 10 threads, scripts of commit dcfa58d): the sessions made the same cells and 231
+changed nets; the first attempt read 1,788 and 71 violations and stopped on DRT-1231 at
+u_detector_port.det_rd_addr[5]/SI in its 2nd iteration; the local reroute, in its own session, routed the 399 nets
+within 3 um of that pin with 3,070, 144, 73, 1, 1 and 0 violations (16 min, 642,655 um) and wrote 5_eco_1.odb. The
+whole reroute was not needed, so round 1 is metal-only: every net outside those 399 keeps its wires.
+
 What limits the design: the path from the pin to the mux output takes 113.3 ps at SS, and below the mux five to six
 stages (group driver, region driver, repeater, tree root, feed driver, leaf driver) take about 230 ps for the
 latest sinks. The balance works on the global route, which read the latest leaf 7.3 ps later than the extraction

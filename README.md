@@ -90,10 +90,10 @@ Open (each in signoff/pending with its figure, or listed here):
 - The ECO stops on any failed routing, lvs or parasitics item and fails on any routing marker. Its routing step
   (review row TR13, runs/clock_fourth.rst) gives the changed nets guides from a global route of them alone around
   the kept wires, then tries the changed nets, the nets within 3 um of each failing pin or marker, and last the whole
-  block, each attempt in a session of its own. On the fourth tree, round 1's 231 changed nets run into the crowded
-  mux cluster: the first route stops with DRT-1231 (a pin without access) and the in-session reroutes kept 43
-  markers; a whole reroute in a fresh session routed clean. So the ECO is not metal-only there, and the local
-  reroute has not yet been seen to clear a failure on the full block.
+  block, each attempt in a session of its own. On the fourth tree, round 1's first route stopped with DRT-1231 (a pin
+  without access) near the crowded mux cluster, and the local reroute of 399 nets in its own session routed clean
+  (runs/clock_fourth.rst); reroutes run in the same session as a failed route had kept 43 markers. A round that needs
+  the whole reroute is not metal-only.
 - The own checks ran in a second make invocation beside the sign-off run, in the same clone and build folder, with
   every flow stage unchanged (runs/release_1_0.rst).
 - Mutant 11 survives: it inverts scan_en at group 0's clock mux, whose two test inputs are both scan_clk_0, so no
