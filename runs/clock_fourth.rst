@@ -183,7 +183,59 @@ u_detector_port.det_rd_addr[5]/SI in its 2nd iteration; the local reroute, in it
 within 3 um of that pin with 3,070, 144, 73, 1, 1 and 0 violations (16 min, 642,655 um) and wrote 5_eco_1.odb. The
 whole reroute was not needed, so round 1 is metal-only: every net outside those 399 keeps its wires.
 
+ECO check 2 and the database after the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO check 2 ran the sign-off command's routing, lvs, parasitics and slack checks on 5_eco_1.odb (-j 10, 40 min, of
+which routing took 2,405 s): routing 6 of 6, lvs 7 of 7, parasitics 3 of 3 and slack 72 of 72 passed (the
+command's verdict reads PARTIAL, since only those four checks ran), so rounds 2 and 3 changed nothing and checks 3
+and 4 stand on check 2. 642,656 um of wire, 694,681 vias, 0 router violations. Worst slack by mode and corner
+(ps; every item passes, so no endpoint misses and TNS is 0):
+
+=======  ==============  ==============  ==============
+mode     SS setup/hold   TT setup/hold   FF setup/hold
+=======  ==============  ==============  ==============
+func     +12.6 / +27.7   +149.3 / +14.7  +213.6 / +2.2
+bist     +12.6 / +28.2   +149.3 / +16.2  +213.6 / +2.2
+shift    +559.9 / +27.7  +819.7 / +14.7  +916.5 / +2.2
+capture  +879.6 / +27.7  +909.4 / +14.7  +926.3 / +0.0
+=======  ==============  ==============  ==============
+
+The thinnest items: capture hold at FF, +0.005 ps, scan_en to u_realign.u_filter.s5_product[3][64]/SE; func and
+shift hold at FF, +2.2 ps, into the SRAM write-data pin of u_bank_s3_b0; func and bist setup at SS, +12.6 ps,
+inside realign's filter.
+
+scripts/clock_report.tcl on check 2's filled copy with its SS and FF extraction, PASS::
+
+    slow insertion 342.8 ps (limit 350) at u_coeff_bank.g_word[22].active_word[26]$_SDFF_PP0_/CLK
+    slow skew 61.2 ps (limit 80); macro clock pins 281.6 to 310.9 ps
+    slow group core_clk_g0: 3178 sinks, min / mean / max 281.6 / 310.6 / 339.2 ps; root to mux 113.3 ps, mux to leaf 168.3 / 197.3 / 225.9 ps
+    slow group core_clk_g1: 2872 sinks, min / mean / max 296.7 / 315.1 / 342.8 ps; root to mux 113.5 ps, mux to leaf 183.2 / 201.6 / 229.3 ps
+    slow group core_clk_g2: 3099 sinks, min / mean / max 287.0 / 307.9 / 328.7 ps; root to mux 113.6 ps, mux to leaf 173.4 / 194.3 / 215.1 ps
+    fast insertion 240.6 ps (limit 350) at u_bank_s1_b2.wdata_q[12]$_SDFF_PP0_/CLK
+    fast skew 42.2 ps (limit 80); macro clock pins 201.7 to 218.5 ps
+    fast group core_clk_g0: 3178 sinks, min / mean / max 198.4 / 217.2 / 240.6 ps; root to mux 80.8 ps, mux to leaf 117.7 / 136.4 / 159.9 ps
+    fast group core_clk_g1: 2872 sinks, min / mean / max 204.4 / 219.7 / 237.6 ps; root to mux 80.8 ps, mux to leaf 123.6 / 138.9 / 156.7 ps
+    fast group core_clk_g2: 3099 sinks, min / mean / max 201.5 / 214.2 / 226.2 ps; root to mux 80.9 ps, mux to leaf 120.6 / 133.3 / 145.3 ps
+    sinks without a core_clk arrival: 151
+
+The 151 sinks that core_clk does not reach are on ring_clk: scripts/clock_picture.tcl on the final stage's database
+and extraction counts 151 ring_clk sinks and 0 core_clk sinks without an arrival, with the same 281.6 / 311.1 /
+342.8 ps at SS. The pictures below are of that final database (scripts/layout_picture.tcl, scripts/clock_picture.tcl).
+
+.. image:: pictures/clock_fourth_eco.png
+
+.. image:: pictures/clock_fourth_eco_clock.png
+ scripts/cell_shares.tcl on the same copy, PASS: 59,997 cells, SLVT 4,439 (7.4%, limit 28%), hold cells 1,443
+(134.5 um2, 1.5% of cell area, limit 10%: func 901, grt 355, capture 113, shift 29, eco_capture 28, eco_func 13,
+scan_en 4), cell area 8,786.2 um2, utilization 53.6%.
+
+The final stage and the GDS then ran from 5_eco.odb in the same build folder; the views and the whole sign-off run
+had not ended when this record was written, so IR drop, electrical, clocks (clock slew, port skew),
+drc, the views and the other own checks of this tree are not measured here.
+
 What limits the design: the path from the pin to the mux output takes 113.3 ps at SS, and below the mux five to six
 stages (group driver, region driver, repeater, tree root, feed driver, leaf driver) take about 230 ps for the
 latest sinks. The balance works on the global route, which read the latest leaf 7.3 ps later than the extraction
-and the SRAM clock pins about 30 ps later, so the extraction's skew (61.4 ps at SS) is over the 60 ps target.
+and the SRAM clock pins about 30 ps later, so the extraction's skew (61.4 ps at SS before the ECO, 61.2 ps after)
+is over the 60 ps target.

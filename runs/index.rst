@@ -20,7 +20,7 @@ release run            2d38d63      routed, GDS     6           +18.8 / 0 (SS)  
 route_sixth            2d38d63      routed          6           +5.0 / 0 (SS, est.)  = func             +5.0 (FF)   0           0 (router)       not counted
 release_second          2d38d63      routed, GDS     6           +5.4 / 0 (SS)        = func             +3.5 (FF)   0           0 (router)       not counted
 release_1_0            2d38d63      routed, GDS     6           +5.4 / 0 (SS)        +9.4 / 0           +2.5 (FF)   0           0 (sign-off)     8,818
-clock_fourth           2d38d63      ECO round 1     6           -51.2 / -98.6 (SS)   -6.8 / -30.0       -60.2 (FF)  0           0 (sign-off)     not counted
+clock_fourth           2d38d63      ECO check 2     6           +12.6 / 0 (SS)       +12.6 / 0          +0.0 (FF)   0           0 (sign-off)     8,786
 =====================  ===========  ==============  ==========  ===================  =================  ==========  ==========  ===============  ================
 
 Routed rows give sign-off's slack after the ECO stage where a whole sign-off run exists (route_third), else the
@@ -34,5 +34,7 @@ is the scan_en leaf trial, judged on its routed database by the sign-off command
 second func session's placement estimate.
 release_second (runs/release_second.rst, commit 465c876) read SIGNOFF FAIL on one open net; its slack is
 sign-off's. release_1_0 (runs/release_1_0.rst, commit d7b18d6) is the release: SIGNOFF PASS, 28 checks.
-clock_fourth (runs/clock_fourth.rst) is the fourth clock design; its slack is sign-off's before the ECO, whose first
-routing step stopped on a router exception.
+clock_fourth (runs/clock_fourth.rst) is the fourth clock design; its slack is sign-off's ECO check 2 after one ECO
+round (before it: -51.2 / -98.6 func, -6.8 / -30.0 bist, -60.2 hold at capture FF), its cell area scripts/cell_shares.tcl's
+on that check's database; its first ECO routing step had stopped on a router exception, and the fixed step routed
+round 1 by a local reroute.

@@ -7,7 +7,8 @@
   tree rooted in the region, gate copies as leaf drivers, clock nets that drive no sink on M5 to M7, every core flop
   of the central gap in group 1, and a balance on global-route parasitics that pads early regions at their driver.
   Run clock_fourth: 343.0 / 61.4 ps of insertion and skew at SS and 240.7 / 42.2 ps at FF on the routed database
-  before the ECO (release 1.0: 394.6 / 68.8 and 285.3 / 64.8).
+  before the ECO (release 1.0: 394.6 / 68.8 and 285.3 / 64.8), 342.8 / 61.2 and 240.6 / 42.2 ps after its one ECO
+  round, whose check passed all 72 slack items of sign-off with routing, lvs and parasitics.
 - ECO stage: each check also runs sign-off's routing and lvs, and a failed routing, lvs or parasitics item stops the
   ECO; the routing step fails on any marker and reroutes only the nets near a failing pin instead of the whole block;
   an instance that shares a net's name fails the stage instead of being renamed late (make test-eco).

@@ -24,10 +24,14 @@ insertion at SS is 394.6 ps against 350 ps (skew 68.8 ps meets 80 ps; FF 285.3 /
 three clock designs and stands in signoff/pending with its figure and cause, as the requirements allow.
 
 **Since release 1.0** (main, not yet released): a fourth clock design and an ECO stage that cannot pass a broken
-database. On the routed database of run clock_fourth (runs/clock_fourth.rst, flow scripts of commit 8777163, same RTL)
-core_clk insertion and skew read 343.0 / 61.4 ps at SS and 240.7 / 42.2 ps at FF, within the 350 / 80 ps limits,
-measured before the ECO on the sign-off command's parasitics. No clean-checkout `make signoff` of these scripts exists
-yet, so release 1.0's figures stand in the table below and release 1.1 is not marked.
+database. In run clock_fourth (runs/clock_fourth.rst, flow scripts of commit dcfa58d, same RTL) one ECO round
+(9 threshold swaps, 41 hold cells, 60 slew cells, 24 port buffers; metal-only) left every one of sign-off's 72
+slack items passing, with routing, lvs and parasitics passing too (ECO check 2): worst setup +12.6 ps (func SS),
+worst hold +0.0 ps (capture FF, scan_en). On that database core_clk insertion and skew read 342.8 / 61.2 ps at SS
+and 240.6 / 42.2 ps at FF, within the 350 / 80 ps limits (scripts/clock_report.tcl on the check's extraction). The
+final stage and the whole sign-off run of that build had not ended when these figures were committed, and no
+clean-checkout `make signoff` of these scripts exists yet, so release 1.0's figures stand in the table below and
+release 1.1 is not marked.
 
 **RTL freeze** is declared at commit 2d38d63 (runs/rtl_freeze.rst): 57,336 cells and 49,049.7 um2 after synthesis
 as ORFS's Yosys report counts them, and the outline from 53% utilization at an aspect ratio of 1.5: core
@@ -83,8 +87,10 @@ Closed:
 
 Open (each in signoff/pending with its figure, or listed here):
 - Clock insertion at SS in release 1.0, 394.6 ps against 350 ps (pending list, own check). The fourth design reads
-  343.0 ps and 61.4 ps of skew at SS on the routed database of run clock_fourth, before the ECO; the pending row
-  stays until a release run confirms it. The design's own targets of 320 ps and 60 ps of skew are not met.
+  342.8 ps and 61.2 ps of skew at SS after its ECO round in run clock_fourth; the pending row stays until a release
+  run confirms it. The design's own targets of 320 ps and 60 ps of skew are not met.
+- No whole sign-off run, IR drop, electrical, clock slew, port skew, drc or views of the fourth tree yet; its ECO
+  check 2 ran sign-off's routing, lvs, parasitics and slack only.
 - The ends of the logic band stay sparsely filled: placement regions for ingest and the detector port stop the
   global placer (GPL-0301), so only the bank-port registers are held, by a FIRM seed.
 - The ECO stops on any failed routing, lvs or parasitics item and fails on any routing marker. Its routing step
