@@ -231,7 +231,9 @@ and extraction counts 151 ring_clk sinks and 0 core_clk sinks without an arrival
 scan_en 4), cell area 8,786.2 um2, utilization 53.6%.
 
 The final stage and the GDS then ran from 5_eco.odb in the same build folder; the views and the whole sign-off run
-had not ended when this record was written, so IR drop, electrical, clocks (clock slew, port skew),
+had not ended when this record was written (the whole run, `signoff run signoff/rsb.toml` at -j 10 from make
+signoff, had by then passed lock, size, structure, design, equiv, placement, bench, coverage, gatesim and mutants,
+with frozen, rebuilt and antenna not applicable, and was still running), so IR drop, electrical, clocks (clock slew, port skew),
 drc, the views and the other own checks of this tree are not measured here.
 
 What limits the design: the path from the pin to the mux output takes 113.3 ps at SS, and below the mux five to six
