@@ -224,7 +224,7 @@ between pin channels. At about 10,000 flops a chain holds about 420 flops, and o
 
 Clock gates (ICGx1 behind rsb_clock_gate, with SE on scan_en) cover the filter pipeline, the coefficient words, the
 detector path, BIST and each bank port. At the clock tree stage each gate is copied, one ICGx4 (SLVT) for every
-cluster of at most 20 of its flops within 24 um, and the copies drive their flops directly. The SRAM chip enables are held low by scan_en, so shift makes no accesses.
+cluster of at most 12 of its flops within 24 um, and the copies drive their flops directly. The SRAM chip enables are held low by scan_en, so shift makes no accesses.
 test_mode gates scan_in and scan_out at the block edge, so both are constant in the functional modes.
 
 Floorplan
@@ -361,13 +361,14 @@ Structure
   through BUFx16f buffers every 63 um. Each mux drives one BUFx24, the group driver, beside it.
 - Regions. The sinks of each group are cut in halves across their longer side until a region holds at most 600
   sinks within 60 um each way: 8 to 11 regions a core group, 30 with the ring's two. Each region has a BUFx24 region
-  driver in the cluster on its group driver's net, and the driver's wire runs to the region, with a BUFx24 halfway
-  along it where it is longer than 120 um.
+  driver in the cluster on its group driver's net, in columns of four on every fourth row so that the cluster's
+  current spreads over the rails, and the driver's wire runs to the region, with a BUFx24 halfway along it where it
+  is longer than 120 um.
 - Region trees. The tree builder makes one tree for each region, rooted in the region, in SLVT buffers, with leaf
   clusters of at most 16 sinks within 30 um and at most 80 um between buffers. No buffer stands between a region
   wire and its tree's root.
-- Leaf drivers. Every clock gate is copied, one ICGx4 (SLVT) for each cluster of at most 20 of its flops within
-  24 um. While the tree is built, the flops of each copy hang on the region net in its place, so the builder
+- Leaf drivers. Every clock gate is copied, one ICGx4 (SLVT) for each cluster of at most 12 of its flops within
+  24 um (20 gave one copy 16 flops and 71.1 ps of clock slew at TT in run clock_fourth). While the tree is built, the flops of each copy hang on the region net in its place, so the builder
   clusters gated and free flops alike. Afterwards each copy takes back its flops and goes on the net that feeds the
   leaf buffer which held most of them, and a leaf buffer left without sinks is removed. A gated flop then has the
   depth of a free one. Where copies crowd a feed net, a net with more than 16 loads is cut by location and each part
@@ -399,8 +400,9 @@ taken for each leaf net, macro clock pins counted as sinks.
 1. A leaf more than 15 ps later than the median leaf of its region gets a stronger driver (BUFx16f for a leaf
    buffer, ICGx5 for a gate copy).
 2. The target is the latest leaf mean less 35 ps. A region whose earliest leaf lies 20 ps or more below the target
-   gets a BUFx24 pad at its driver, one a round, so that the regions near the cluster are delayed once, above their
-   leaves.
+   gets a BUFx4 pad ahead of its driver's input, one a round, so that the regions near the cluster are delayed
+   once, above their leaves. Pads of BUFx24 on the region wires, beside the drivers, made the cluster the worst
+   point of the workload's static drop (2.45% against 2.4%, run clock_fourth).
 3. A leaf whose mean lies 10.5 ps or more below the target then gets a BUFx4 pad ahead of its driver's clock input,
    one a round, so the driver still drives the leaf.
 

@@ -143,10 +143,12 @@ set target [expr {[tcl::mathfunc::max {*}[dict values $means]] - 35.0}]
 puts [format "target leaf mean %.1f ps" $target]
 
 # REGION PADS
-# A region whose earliest leaf lies a BUFx24 delay or more below the target gets a BUFx24 at its driver, one a
-# round, so that the regions near the cluster are delayed once, above their leaves. A region pad must leave the
-# region's latest leaf at or below the latest of all, or it raises the insertion (first balance of this tree:
-# 346.5 to 366.1 ps).
+# A region whose earliest leaf lies a pad delay or more below the target gets a BUFx4 ahead of its driver's input,
+# one a round, so that the regions near the cluster are delayed once, above their leaves. The pad drives only the
+# driver's input, and the driver still drives the region wire. Pads of BUFx24 on the region wire, 40 of them beside
+# the region drivers in the mux cluster, set the worst static drop of the workload (15.4 mV, 2.45% against 2.4%, at
+# the cluster in run clock_fourth). A region pad must leave the region's latest leaf at or below the latest of all,
+# or it raises the insertion (first balance of this tree: 346.5 to 366.1 ps).
 set region_pad 20.0
 set pads 0
 for {set round 0} {$round < 6} {incr round} {
@@ -173,8 +175,9 @@ for {set round 0} {$round < 6} {incr round} {
       continue
     }
     set driver [driver_of $region]
-    insert_buffer -net [get_nets [$region getName]] -buffer_cell BUFx24_ASAP7_75t_SL -buffer_name region_pad_$pads \
-      -net_name region_pad_net_$pads -location [lmap value [$driver getLocation] {expr {$value / double($dbu)}}]
+    insert_buffer -load_pins [get_pins "[$driver getName]/[[[input_of $driver] getMTerm] getName]"] \
+      -buffer_cell BUFx4_ASAP7_75t_SL -buffer_name region_pad_$pads -net_name region_pad_net_$pads \
+      -location [lmap value [$driver getLocation] {expr {$value / double($dbu)}}]
     incr pads
     incr padded
   }

@@ -86,11 +86,13 @@ set group_roots [concat $core_roots [list $ring_root]]
 # GATES BY CLUSTER
 # A clock gate whose flops spread over the block (a bank port's registers run from its macro's pins to the logic at
 # the centre) needs a tree of its own behind it, and the builder then delays every free branch to match. Instead each
-# gate's flops are split in halves across their longer side until a part holds at most 20 flops within 24 um, and
+# gate's flops are split in halves across their longer side until a part holds at most 12 flops within 24 um, and
 # each part gets its own copy of the gate, standing at the part's centre and driving its flops directly. The copies
-# are leaves of the group's tree, one gate delay behind the free flops.
+# are leaves of the group's tree, one gate delay behind the free flops. With 20 flops a part, one copy drove 16 flops
+# over 23 um and reached 71.1 ps of clock slew at TT (limit 60 ps), while every other copy drove at most 13 flops and
+# stayed at or below 42.3 ps (run clock_fourth, final database).
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
-set largest_part 20
+set largest_part 12
 set widest_part [expr {24 * $dbu_per_um}]
 proc split_part {iterms largest widest} {
   set xs {}
@@ -277,7 +279,9 @@ lappend trunk_nets $ring_net
 # Each group's sinks are cut in halves across their longer side until a region holds at most 600 sinks within 60 um
 # each way, and each region gets a BUFx24 beside its group's mux, whose wire runs to the region, where the tree
 # builder roots the region's tree. The flops of each clock gate copy stand in for it while the tree is built, so
-# that the builder clusters gated and free flops alike; the copy takes them back afterwards.
+# that the builder clusters gated and free flops alike; the copy takes them back afterwards. The region drivers stand
+# in columns of four, 1.6 um apart, on every fourth row, not every second: at twice the density, with the pads beside
+# them, the cluster drew about 1.5 mW in 12 x 4 um and set the worst static drop (run clock_fourth).
 set region_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 set largest_region 600
 set widest_region [expr {60 * $dbu}]
@@ -334,7 +338,7 @@ foreach root $group_roots {
       $iterm connect $net
     }
     $driver setLocation [expr {round(($cluster_x + 3.0 + 1.6 * ($region_count / 4)) * $dbu)}] \
-      [expr {round(($trunk_y + 0.54 * (($region_count % 4) - 2)) * $dbu)}]
+      [expr {round(($trunk_y + 1.08 * (($region_count % 4) - 2)) * $dbu)}]
     $driver setPlacementStatus PLACED
     dict set region_spot $driver [$driver getLocation]
     lappend region_nets $net

@@ -340,9 +340,13 @@ module rsb_shift_tb;
   // One 5 ns cycle per bit: group 0 rises at 0, group 1 at 1.667 and group 2 at 3.333 ns, each high for 2.5 ns.
   // A group's scan_out is read just before its edge and its scan_in changes 0.5 ns after it.
   task automatic shift(input int cycles, input bit unload, input bit drop_scan_en);
+    // Each chain's first bit settles for 1 ns ahead of the first edge. Driven in the same time step as group 0's
+    // first edge, it raced that edge through the zero-delay scan_in buffers, and a chain of the longest length,
+    // whose last flop keeps the first bit, lost it (group 0's 397-flop chains in run clock_fourth).
     drive_group(0, 0);
     drive_group(1, 0);
     drive_group(2, 0);
+    #1;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       if (unload) observe_group(0, cycle);
       scan_clk_0 = 1'b1;
