@@ -3,7 +3,7 @@ Design review
 =============
 
 The plan has two design reviews, each of which reported only faults shown with a concrete case: the first gave
-DR1 to DR12, the second SR1 to SR5. A read of the third routed database and its scripts gave TR1 to TR8; TR9 and TR10 were found in runs route_fourth and route_fifth, TR11 in the second release run, TR12 in the release 1.0 run and TR13 in run clock_fourth. The fourth clock design was reviewed on its own, from the requirements and the clock plan only, which gave CR1 to CR8. The fixes are in the RSB specification and the RSB interface. Each row names
+DR1 to DR12, the second SR1 to SR5. A read of the third routed database and its scripts gave TR1 to TR8; TR9 and TR10 were found in runs route_fourth and route_fifth, TR11 in the second release run, TR12 in the release 1.0 run, TR13 to TR16 in run clock_fourth. The fourth clock design was reviewed on its own, from the requirements and the clock plan only, which gave CR1 to CR8. The fixes are in the RSB specification and the RSB interface. Each row names
 the test or run that covers it.
 
 ====  ========  ========================================  ======================================  ==============================
@@ -153,6 +153,25 @@ TR13  high      On the fourth tree the ECO routing step   flow/eco_guides.tcl gl
                 cluster on M1 to M3. A later reroute in
                 the same session kept the same 43
                 markers.
+TR14  high      The workload's worst static drop stood    Region pads are BUFx4 ahead of the      sign-off ir, run release_1_1
+                in the mux cluster: 40 BUFx24 region      region driver's input, and the drivers
+                pads beside about 30 BUFx24 region        stand on every fourth row. An estimate
+                drivers drew about 1.5 mW in 12 x 4 um    on the final database moved the
+                (VDD 2.45% against 2.4% in sign-off ir,   cluster from 14.7 to 8.9 mV.
+                run clock_fourth).
+TR15  high      One clock-gate copy drove 16 flops over   A copy takes at most 12 flops, not 20.  sign-off clocks, run
+                23 um and gave 71.1 ps of clock slew at                                           release_1_1
+                TT at 6 pins (limit 60, sign-off clocks,
+                run clock_fourth); every other copy
+                drove at most 13 flops and stayed at or
+                below 42.3 ps.
+TR16  medium    The shift simulation drove each chain's   The first bit settles for 1 ns before   tests/scan/run.sh at seeds 1
+                first bit in the same time step as group  the first edge.                         and 7 on run clock_fourth's
+                0's first edge, so a chain of the                                                 final netlist (0 mismatches;
+                longest length lost its first bit in its                                          the broken protocol still
+                last flop (group 0's 397-flop chains of                                           fails), run release_1_1
+                the fourth tree: 1 to 5 mismatches by
+                seed).
 CR1   high      Twice the width (0.064 um) is in neither  The trunk rule is twice the spacing     run clock_fourth (sign-off drc)
                 the M6/M7 width table (0.032, 0.16, ...)  on M6 and M7, at the default width.
                 nor the M4/M5 one.

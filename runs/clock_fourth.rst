@@ -241,3 +241,69 @@ stages (group driver, region driver, repeater, tree root, feed driver, leaf driv
 latest sinks. The balance works on the global route, which read the latest leaf 7.3 ps later than the extraction
 and the SRAM clock pins about 30 ps later, so the extraction's skew (61.4 ps at SS before the ECO, 61.2 ps after)
 is over the 60 ps target.
+
+Whole sign-off of the fourth tree
+---------------------------------
+
+``make NUM_CORES=6 -k signoff`` was started again on the same build folder at 08:27 UTC on 2026-12-24 (every stage
+and view read "inputs unchanged"), so ``signoff run signoff/rsb.toml -D build=build/flow --out
+build/flow/signoff_full -j 6`` ran whole on the final database of this tree. Its verdict is **SIGNOFF FAIL**: 26
+checks passed; ir, clocks and record failed. Verdict lines as printed, with the failed items::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 34 s
+    PASS  structure    6 of 6 items passed, 35 s
+    PASS  design       14 of 14 items passed, 48 s
+    PASS  equiv        6 of 6 items passed, 318 s
+    PASS  placement    4 of 4 items passed, 889 s
+    PASS  bench        16 of 16 items passed, 892 s
+    PASS  coverage     5 of 5 items passed, 958 s
+    PASS  grid         7 of 7 items passed, 1063 s
+    PASS  gatesim      24 of 24 items passed, 1253 s
+    PASS  mutants      2 of 2 items passed, 1335 s
+    PASS  lvs          7 of 7 items passed, 1715 s
+    PASS  crossings    13 of 13 items passed, 2084 s
+    PASS  macros       11 of 11 items passed, 2115 s
+    PASS  drc          3 of 3 items passed, 2895 s
+    PASS  power        4 of 4 items passed, 3059 s
+    PASS  parasitics   3 of 3 items passed, 3234 s
+    PASS  electrical   25 of 25 items passed, 3235 s
+    PASS  slack        72 of 72 items passed, 3237 s
+    PASS  corners      17 of 17 items passed, 3237 s
+    PASS  rtl          6 of 6 items passed, 3323 s
+    FAIL  ir           1 of 2 items passed, 3825 s
+            fail drop/VDD: 2.4503 % (at most 2.4), 15.4 mV at region_pad_2715207 (199.368, 44.55)
+    PASS  constrained  33 of 33 items passed, 4627 s
+    FAIL  clocks       28 of 32 items passed, 4627 s
+            fail slew/func/TT: 71.094 ps (at most 60), u_coeff_bank.g_word[22].active_word[26]$_SDFF_PP0_/CLK; 6 of 9286 pins over
+            (the same item fails in bist, shift and capture)
+    PASS  exceptions   3 of 3 items passed, 4628 s
+    PASS  sdc          39 of 39 items passed, 4628 s
+    PASS  routing      6 of 6 items passed, 4740 s
+    PASS  goals        4 of 4 items passed, 0 s
+    FAIL  record       31 of 32 items passed, 0 s
+            fail excepted_endpoints: 502, recorded as 478 (within 0.02)
+    SIGNOFF FAIL rsb (not signed off): 26 passed; failed: ir, clocks, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The power check gave 90.6 mW. The record item compares with runs/signoff.csv of release 1.0, which a --record run
+renews. The own checks of the same make: cell shares PASS (as above); the shift simulation FAILED with 1 mismatch
+(chain 1, load, position 396), so the shift IR check and the maps, which need its VCD, did not run.
+
+IR: the worst VDD node is in the mux cluster. sign-off's power per instance (its power/instances.tsv) puts about
+1.5 mW in the 12 x 4 um around (192 to 204, 43 to 47) um: 3 group drivers, about 30 region drivers and 40 region
+pads, all BUFx24 (SLVT) at about 20 uW each. An estimate outside the flow, with OpenROAD's grid solver on this final
+database, the instance powers of that file and the locked bump sources, gave 14.7 mV here (sign-off 15.4 mV); with
+the pads' power at a BUFx4's (4 uW) it gave 10.6 mV at the cluster and 10.7 mV at the worst node elsewhere
+(a leaf pad at (128.2, 88.8) um, below the macro row), and with the region drivers also on every fourth row, 8.9 mV
+at the cluster. This is the fix of review row TR14 (commit b3bd954).
+
+Clock slew: all six pins over the limit are on u_coeff_bank.g_word[22].active_clk, the net of one clock-gate copy
+(ICGx5 after the late-tail step) with 16 flops over 22.6 x 23.2 um and 17.8 fF of wire. Over all 578 gate copies,
+timed at TT on the same database, the next worst is 42.3 ps; no other copy drives more than 13 flops. The fix is
+review row TR15: a copy takes at most 12 flops.
+
+Shift simulation: with seeds 1 and 7 the mismatches were always at position 396, the last flop, of group 0's
+397-flop chains, the longest of the block, and always in the first bit shifted in. The testbench drove that bit in
+the same time step as group 0's first edge, and the zero-delay scan_in buffers let the edge win. With the bit
+driven 1 ns before the first edge (review row TR16), tests/scan/run.sh on this final netlist reads 0 mismatches at
+seeds 1 and 7, and the broken-protocol run still fails (2,762 and 2,450 mismatches).
