@@ -307,3 +307,36 @@ Shift simulation: with seeds 1 and 7 the mismatches were always at position 396,
 the same time step as group 0's first edge, and the zero-delay scan_in buffers let the edge win. With the bit
 driven 1 ns before the first edge (review row TR16), tests/scan/run.sh on this final netlist reads 0 mismatches at
 seeds 1 and 7, and the broken-protocol run still fails (2,762 and 2,450 mismatches).
+
+The tree with the fixes of TR14 to TR16 (commit b3bd954)
+--------------------------------------------------------
+
+Built in this build folder from the tree stage on (``make NUM_CORES=6 -k cts grt``, 11:10 UTC on 2026-12-24). The
+tree stage made 704 gate copies by cluster (12 flops at most) and 30 regions; the balance placed 37 region pads
+(BUFx4 ahead of the region drivers) and 130 leaf pads, with func arrival at SS of 297.6 to 337.3 ps (skew 39.7 ps)
+on the global route, against 303.0 to 350.3 ps before. func after repair at global route: fast setup WNS +206.5 ps,
+hold WNS +10.0 ps. scripts/clock_report.tcl on the tree stage's database (clock_cts.txt), PASS::
+
+    slow insertion 337.1 ps (limit 350) at u_ingest.s1_timing[14]$_DFF_P_/CLK
+    slow skew 42.7 ps (limit 80); macro clock pins 299.2 to 320.1 ps
+    slow group core_clk_g0: 294.5 / 316.6 / 337.1 ps; root to mux 117.3 ps, mux to leaf 177.1 / 199.2 / 219.8 ps
+    slow group core_clk_g1: 300.2 / 315.9 / 332.8 ps; root to mux 116.9 ps, mux to leaf 183.3 / 199.0 / 215.9 ps
+    slow group core_clk_g2: 298.3 / 316.3 / 334.4 ps; root to mux 117.5 ps, mux to leaf 180.7 / 198.8 / 216.9 ps
+    fast insertion 237.4 ps, skew 36.3 ps; macro clock pins 208.1 to 223.7 ps
+
+These are tree-stage figures, not those of a routed database; the earlier design read 7 ps later on the extraction
+than on the global route.
+
+A clean-checkout ``make NUM_CORES=8 -k signoff SIGNOFF_FLAGS=--record`` of commit b3bd954 was started at 11:10 UTC
+in a fresh clone with an empty build folder. It reached the routed database at 12:05 and ECO check 1 ended by 12:45;
+the session stopped during its ECO round 1, so it has no verdict and is not a release run. ECO check 1's misses
+(sign-off slack on the routed database, before any ECO)::
+
+    setup/func/SS: -16.4 ps, u_ingest.b2_q[67] to u_bank_s3_b0.addr_q[8]/D; 7 endpoints
+    setup/bist/SS: -1.6 ps, det_ready to u_detector_port.det_valid/D; 1 endpoint
+    hold/func/FF and hold/bist/FF: -1.8 ps, into u_bank_s1_b1's SRAM wd_in[5]; 2 endpoints
+    hold/shift/FF: -2.1 ps, scan_in[21] to u_detector_port.buffer_b[7][15]/SI; 5 endpoints
+    hold/capture/SS, TT, FF: -15.1, -39.8, -54.2 ps, scan_en to SE pins; 3, 8 and 13 endpoints
+
+These are the kinds of miss that ECO round 1 mended on the earlier tree (func SS -51.2 ps and capture FF -60.2 ps
+there).

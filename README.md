@@ -24,14 +24,18 @@ insertion at SS is 394.6 ps against 350 ps (skew 68.8 ps meets 80 ps; FF 285.3 /
 three clock designs and stands in signoff/pending with its figure and cause, as the requirements allow.
 
 **Since release 1.0** (main, not yet released): a fourth clock design and an ECO stage that cannot pass a broken
-database. In run clock_fourth (runs/clock_fourth.rst, flow scripts of commit dcfa58d, same RTL) one ECO round
-(9 threshold swaps, 41 hold cells, 60 slew cells, 24 port buffers; metal-only) left every one of sign-off's 72
-slack items passing, with routing, lvs and parasitics passing too (ECO check 2): worst setup +12.6 ps (func SS),
-worst hold +0.0 ps (capture FF, scan_en). On that database core_clk insertion and skew read 342.8 / 61.2 ps at SS
-and 240.6 / 42.2 ps at FF, within the 350 / 80 ps limits (scripts/clock_report.tcl on the check's extraction). The
-final stage and the whole sign-off run of that build had not ended when these figures were committed, and no
-clean-checkout `make signoff` of these scripts exists yet, so release 1.0's figures stand in the table below and
-release 1.1 is not marked.
+database. The whole sign-off run of the fourth tree's first build (runs/clock_fourth.rst, flow scripts of commit
+dcfa58d) read **SIGNOFF FAIL**: 26 checks passed, with every one of the 72 slack items, electrical, drc, lvs and
+routing among them; ir failed (VDD 2.45% against 2.4%, 15.4 mV in the mux cluster, where 40 BUFx24 region pads stood
+beside the region drivers), clocks failed (71.1 ps of clock slew at TT at 6 pins of one 16-flop clock-gate copy,
+limit 60 ps) and record failed (runs/signoff.csv is release 1.0's). Its shift simulation lost the first bit of the
+longest chains, a testbench race. On that build, core_clk insertion and skew read 342.8 / 61.2 ps at SS and
+240.6 / 42.2 ps at FF after the ECO. Commit b3bd954 fixes all three (review rows TR14 to TR16): region pads are
+BUFx4 ahead of the region drivers, the drivers stand on every fourth row, a gate copy takes at most 12 flops, and
+the testbench settles the first bit before the first edge. Its tree stage reads 337.1 / 42.7 ps at SS and
+237.4 / 36.3 ps at FF (scripts/clock_report.tcl before routing). No routed, signed-off database of b3bd954 exists
+yet: its clean-checkout release run reached ECO check 1 and stopped with the session. So release 1.0's figures
+stand in the table below and release 1.1 is not marked.
 
 **RTL freeze** is declared at commit 2d38d63 (runs/rtl_freeze.rst): 57,336 cells and 49,049.7 um2 after synthesis
 as ORFS's Yosys report counts them, and the outline from 53% utilization at an aspect ratio of 1.5: core
@@ -89,8 +93,9 @@ Open (each in signoff/pending with its figure, or listed here):
 - Clock insertion at SS in release 1.0, 394.6 ps against 350 ps (pending list, own check). The fourth design reads
   342.8 ps and 61.2 ps of skew at SS after its ECO round in run clock_fourth; the pending row stays until a release
   run confirms it. The design's own targets of 320 ps and 60 ps of skew are not met.
-- No whole sign-off run, IR drop, electrical, clock slew, port skew, drc or views of the fourth tree yet; its ECO
-  check 2 ran sign-off's routing, lvs, parasitics and slack only.
+- The fourth tree's first build failed sign-off ir and clocks (see above); the fixes of commit b3bd954 have no
+  routed database or sign-off run yet. The estimate that chose the IR fix (8.9 mV at the cluster) was made outside
+  the flow, on the first build's final database.
 - The ends of the logic band stay sparsely filled: placement regions for ingest and the detector port stop the
   global placer (GPL-0301), so only the bank-port registers are held, by a FIRM seed.
 - The ECO stops on any failed routing, lvs or parasitics item and fails on any routing marker. Its routing step
