@@ -139,7 +139,8 @@ from scan_clk_1. In capture every port counts from scan_clk_0.
 Resets and the ring
 ===================
 
-core_rst_n and ring_rst_n are active low and asynchronous. The clock of the domain must run during its reset. Each
+core_rst_n and ring_rst_n are active low and asynchronous. The clock of the domain must run during its reset. At
+power-up both resets are asserted together, with both clocks running. Each
 reset passes two synchronizer flops and one more register in each unit, so the first normal edge is the fourth
 after the reset pin is last sampled low. After a core reset, cmd_ready is first sampled high at the fifth edge. A
 ring reset leaves the core ports alone, and a core reset leaves the ring forwarding frames and answering requests
@@ -148,12 +149,13 @@ for this node with nack 2. The cycle-exact rules are in the RSB interface, secti
 The register ring runs on ring_clk. Each frame is 48 bits, {op[1:0], node[5:0], register[7:0], data[31:0]}, with
 op 0 read, 1 write, 2 ack and 3 nack. ring_node_id is a static strap at chip level. A frame for another node is
 forwarded in the next cycle, and a request for this node is answered with ack, or with nack 1 (retry), 2 (core in
-reset) or 3 (unknown register). Firmware sends a request to this node only after the response to the previous one.
+reset) or 3 (unknown register or illegal access). Firmware sends a request to this node only after the response to
+the previous one.
 
 Memory BIST
 ===========
 
-BIST runs March C- on all 14 macros in parallel at core speed, about 20,480 core cycles, and is controlled through
+BIST runs March C- on all 14 macros in parallel at core speed, in 20,480 core cycles, and is controlled through
 the ring.
 
 1. Write COMMAND (0x02) with bit 1 (bist_start) set. The start is refused while a pair is held, a command response

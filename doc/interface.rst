@@ -46,16 +46,23 @@ scan_in          in   24     south   chain inputs, gated by test_mode
 scan_out         out  24     south   chain outputs, 0 while test_mode = 0
 ===============  ===  =====  ======  ====================================================================
 
-det_data and ring_out_frame carry no meaning while their valid is low. Port timing is set against the core_clk
+det_data and ring_out_frame carry no meaning while their valid is low. Port timing is set against the mean clock
 arrival at the registers for the core ports and against the clock pin for the ring and scan ports.
 
 ========================  ===================  ===============  ===================================
 ports                     clock                delay each way   modes
 ========================  ===================  ===============  ===================================
-ing_*                     core_clk             0.4 ns in        all
-det_*, cmd_*, land_*      core_clk             0.5 ns           all
-ring_*                    ring_clk             4.5 ns           all
-scan_*, test_mode         group's shift clock  2.0 ns           shift, capture
+ing_*                     core_clk             0.4 ns in        func, bist
+ing_*                     scan_clk_0           0.4 ns in        shift, capture
+det_*, cmd_*, land_*      core_clk             0.5 ns           func, bist
+det_*, cmd_*, land_*      scan_clk_2           0.5 ns           shift
+det_*, cmd_*, land_*      scan_clk_0           0.5 ns           capture
+ring_*                    ring_clk             4.5 ns           func, bist
+ring_*                    scan_clk_1           2.0 ns           shift
+ring_*                    scan_clk_0           4.5 ns           capture
+scan_in, scan_out         group's shift clock  2.0 ns           shift
+scan_en, test_mode        scan_clk_0           2.0 ns in        shift
+scan_*, test_mode         scan_clk_0           2.0 ns           capture
 ========================  ===================  ===============  ===================================
 
 Ingest
@@ -80,7 +87,8 @@ Detector port
 
 The port delivers the held pair's record as 9,216 beats per iteration. Beat n carries positions 4n to 4n + 3, A
 in the low half of each 12-bit field and aligned B in the high half. det_last is high with beat 9,215.
-det_valid does not drop and det_data does not change while det_ready is low.
+det_valid does not drop and det_data does not change while det_ready is low. det_valid stays high from beat 0 until
+det_last is taken.
 
 =========================  ===============================================================================
 figure                     rule
@@ -94,7 +102,8 @@ queued redetect            beat 0 of the next iteration is offered in the cycle 
 
 An iteration runs from the acceptance of the redetect that starts it until det_last is taken. Every A and B
 word read is checked for parity. A bad word is still delivered, and counts in PARITY_COUNT_0 (A) or
-PARITY_COUNT_1 (B).
+PARITY_COUNT_1 (B) once each time it is read. A hold reads the first 9 words, and each iteration reads 6,144
+words, from word 9 round to word 8.
 
 Commands
 ========
@@ -141,7 +150,8 @@ Handshake
   cmd_rsp_error. No other pulse appears.
 - cmd_ready is low in the two cycles after an acceptance (it is sampled low at e + 1 and e + 2), so the next
   command is accepted at e + 3 at the earliest. It is also low during a core reset, while the head of a newly held
-  record is loaded, and while BIST runs.
+  record is loaded (after a hold accepted at edge e it is sampled high again at e + 21 at the latest), for one cycle
+  when a COMMAND write with bist_start reaches the core, even if the start is refused, and while BIST runs.
 - land_valid pulses once, with land_pair, for every sector whose realignment completes, within 64 cycles of the
   edge that took its last beat (align_cycles). A sector that is abandoned, or cut short by BIST or a core reset,
   never lands.
@@ -156,7 +166,7 @@ op     frame                                   data
 1      write request                           write data
 2      ack response                            read data, or 0 for a write
 3      nack response                           [1:0] reason: 1 retry, 2 core in reset, 3 unknown register or
-                                               illegal access
+                                               illegal access. Bits [31:2] are 0.
 =====  ======================================  ==============================================================
 
 A response carries node = ring_node_id and the register of its request. The node handles frames as follows:
@@ -166,8 +176,9 @@ A response carries node = ring_node_id and the register of its request. The node
 - A request for this node goes out in its place as an empty slot (ring_out_valid = 0) when the node takes it, as
   nack retry when the node is busy (a request pending in the core, or its response not yet sent), and as nack 2
   while the node sees the core in reset.
-- The response of a taken request goes out in the first cycle after it is ready in which no frame arrives, since
-  forwarded frames go first.
+- Outside a reset, the response of a taken request is ready at most 8 ring cycles after the edge that took it (11
+  for the first request after a ring reset) and goes out in the first cycle after that in which no frame arrives,
+  since forwarded frames go first.
 
 The node passes a taken request to the core by a four-phase handshake through two-flop synchronizers. Request
 data are held stable while the request is up, and response data while the acknowledge is up. Firmware sends a
@@ -221,13 +232,14 @@ STATUS is read through the synchronizers, so it shows the state of a few core cy
 
 Control and command fields:
 
-- parity_inject inverts parity bit 36 of every A word written while it is set, so detector path 0 counts errors
-  when that record is read.
+- parity_inject inverts parity bit 36 of every A word that ingest writes while it is set, so detector path 0
+  counts errors when that record is read. BIST writes are not affected.
 - clear_counters clears REFUSED_COUNT, the parity counts and addresses, and the access counts. Once the head of a
   held record is loaded, no macro is accessed while no sector is filling or being aligned, no iteration runs and
   BIST is idle, so a clear made then leaves every access count at 0.
-- The bits of one COMMAND write act together. A write with commit set while coeff_load_pending = 1 is answered with
-  nack retry and none of its bits act.
+- The bits of one COMMAND write act together. A refused bist_start does not stop a commit or clear_counters of the
+  same write. A write with commit set while coeff_load_pending = 1 is answered with nack retry and none of its bits
+  act.
 
 Coefficients
 ------------
@@ -252,14 +264,16 @@ is held, a command response is owed, an iteration runs, or BIST runs. Otherwise 
 
 - abandons the sectors being filled or aligned, sets both pairs idle and keeps cmd_ready low until it ends,
 - runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0) on all 14 macros in parallel at core
-  speed, about 20,480 cycles,
+  speed, in 20,480 cycles,
 - inverts write data bit 0 of every macro marked in BIST_INJECT on the elements that write ones, so that macro's
   comparator flags it,
 - sets BIST_FAIL, bist_pass and bist_done at the end.
 
-The end of a run is seen at the ports as cmd_ready rising. Once cmd_ready is sampled low after an accepted start,
-it stays low until the run ends, so a command presented in between waits for the end. A beat with ing_first
-sampled at the first edge at which cmd_ready is sampled high again, or later, starts a sector. The outcome for one
+cmd_ready is sampled low at 20,494 consecutive edges for a run, and each 256x64 macro takes 2,560 accesses in it
+(ten for each of its 256 addresses). The end of a run is seen at the ports as cmd_ready rising. Once cmd_ready is
+sampled low after an accepted start, it stays low until the run ends, so a command presented in between waits for
+the end. A beat with ing_first sampled at the first edge at which cmd_ready is sampled high again, or later, starts
+a sector. The outcome for one
 sampled at the edge before is free. Every record is lost, so a hold is refused until a new sector lands.
 
 Where requests meet
