@@ -3,7 +3,7 @@ read_stage
 set_rc
 
 # LAYERS
-# Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only the grid.
+# Signals route on M2 to M7 and clocks on M5 to M7. M8 and M9 carry only the grid.
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]

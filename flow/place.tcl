@@ -3,8 +3,8 @@ read_stage
 read_sdc constraints/rsb_func.sdc
 set_rc
 
-# Signals route on M2 to M7, clocks from M4 up. M8 and M9 carry only the grid.
-set_routing_layers -signal M2-M7 -clock M4-M7
+# Signals route on M2 to M7 and clocks on M5 to M7. M8 and M9 carry only the grid.
+set_routing_layers -signal M2-M7 -clock M5-M7
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 
 # PORT BUFFERS
