@@ -164,21 +164,24 @@ module rsb #(
   );
 
   // INGEST
+  localparam int SEQ_BITS = 3;          // sector sequence number, argued in rsb_realign
+
   logic        alloc_req;
   logic        alloc_abandon;
   logic        alloc_pair;
   logic        sector_valid;
   logic        sector_abandon;
+  logic        sector_end;
   logic        sector_pair;
   logic [6:0]  sector_offset;
-  logic        sector_seq;
+  logic [SEQ_BITS-1:0] sector_seq;
   logic        sector_gen;
   logic        filling;
   logic        filling_pair;
   logic        filling_gen;
   logic        fill_active;
   logic        fill_pair;
-  logic        fill_seq;
+  logic [SEQ_BITS-1:0] fill_seq;
   logic [12:0] fill_word_limit;
   logic [8:0]  fill_timing_limit;
   logic        ing_b_next_valid;
@@ -205,7 +208,9 @@ module rsb #(
   logic        bist_go;
   logic        bist_running;
 
-  rsb_ingest u_ingest (
+  rsb_ingest #(
+    .SEQ_BITS (SEQ_BITS)
+  ) u_ingest (
     .clk               (core_clk_g0),
     .reset             (core_reset),
     .ing_valid         (ing_valid),
@@ -224,6 +229,7 @@ module rsb #(
     .alloc_pair        (alloc_pair),
     .sector_valid      (sector_valid),
     .sector_abandon    (sector_abandon),
+    .sector_end        (sector_end),
     .sector_pair       (sector_pair),
     .sector_offset     (sector_offset),
     .sector_seq        (sector_seq),
@@ -299,7 +305,8 @@ module rsb #(
   );
 
   rsb_realign #(
-    .TAPS (TAPS)
+    .TAPS     (TAPS),
+    .SEQ_BITS (SEQ_BITS)
   ) u_realign (
     .clk               (core_clk_g1),
     .reset             (core_reset),
@@ -309,6 +316,7 @@ module rsb #(
     .gen_active        (gen_active),
     .sector_valid      (sector_valid),
     .sector_abandon    (sector_abandon),
+    .sector_end        (sector_end),
     .sector_pair       (sector_pair),
     .sector_offset     (sector_offset),
     .sector_seq        (sector_seq),

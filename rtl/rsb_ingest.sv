@@ -1,5 +1,7 @@
 // Sector intake that packs both readers' samples and the timing words into macro writes.
-module rsb_ingest (
+module rsb_ingest #(
+  parameter int SEQ_BITS = 3
+) (
   input  logic        clk,
   input  logic        reset,
 
@@ -26,9 +28,10 @@ module rsb_ingest (
   // SECTOR DESCRIPTOR TO REALIGN
   output logic        sector_valid,
   output logic        sector_abandon,
+  output logic        sector_end,
   output logic        sector_pair,
   output logic [6:0]  sector_offset,
-  output logic        sector_seq,
+  output logic [SEQ_BITS-1:0] sector_seq,
   output logic        sector_gen,
 
   // SECTOR BEING RECEIVED
@@ -39,7 +42,7 @@ module rsb_ingest (
   // PROGRESS OF PRESENTED WRITES
   output logic        fill_active,
   output logic        fill_pair,
-  output logic        fill_seq,
+  output logic [SEQ_BITS-1:0] fill_seq,
   output logic [12:0] fill_word_limit,
   output logic [8:0]  fill_timing_limit,
   output logic        ing_b_next_valid,
@@ -77,7 +80,7 @@ module rsb_ingest (
     logic        start;
     logic        stop;
     logic        pair;
-    logic        seq;
+    logic [SEQ_BITS-1:0] seq;
     logic [12:0] word;
     logic [1:0]  bank;
     logic [10:0] addr;
@@ -129,14 +132,15 @@ module rsb_ingest (
   logic        pair_q;
   logic [6:0]  offset_q;
   logic        gen_q;
-  logic        seq_q;
+  logic [SEQ_BITS-1:0] seq_q;
+  logic [SEQ_BITS-1:0] seq_next;
 
   logic        s1_valid;
   logic        s1_first;
   logic        s1_last;
   logic [13:0] s1_beat;
   logic        s1_pair;
-  logic        s1_seq;
+  logic [SEQ_BITS-1:0] s1_seq;
   logic [6:0]  s1_offset;
   logic [23:0] s1_a;
   logic [23:0] s1_b;
@@ -160,18 +164,21 @@ module rsb_ingest (
     end
   end
 
-  // The sequence bit survives BIST so that realign never mistakes a new sector for an old one.
+  // Each sector takes the next sequence number, which realign matches against the progress outputs. The number
+  // survives BIST so that realign never mistakes a new sector for an old one. Its width is argued in realign.
+  assign seq_next = seq_q + SEQ_BITS'(1);
+
   always_ff @(posedge clk) begin
     if (reset_q) begin
       pair_q <= 1'b0;
       offset_q <= '0;
       gen_q <= 1'b0;
-      seq_q <= 1'b0;
+      seq_q <= '0;
     end else if (take & in_first_q) begin
       pair_q <= alloc_pair;
       offset_q <= offset_committed;
       gen_q <= gen_commit;
-      seq_q <= !seq_q;
+      seq_q <= seq_next;
     end
   end
 
@@ -190,7 +197,7 @@ module rsb_ingest (
   always_ff @(posedge clk) begin
     s1_beat <= beat;
     s1_pair <= in_first_q ? alloc_pair : pair_q;
-    s1_seq <= in_first_q ? !seq_q : seq_q;
+    s1_seq <= in_first_q ? seq_next : seq_q;
     s1_offset <= in_first_q ? offset_committed : offset_q;
     s1_a <= in_a_q;
     s1_b <= in_b_q;
@@ -198,14 +205,17 @@ module rsb_ingest (
   end
 
   // SECTOR OUTPUTS
-  // sector_abandon comes with the descriptor of a sector whose first beat cut the previous one short.
+  // sector_abandon comes with the descriptor of a sector whose first beat cut the previous one short, and sector_end
+  // pulses when a sector's last beat is taken.
   always_ff @(posedge clk) begin
     if (clear) begin
       sector_valid <= 1'b0;
       sector_abandon <= 1'b0;
+      sector_end <= 1'b0;
     end else begin
       sector_valid <= take & in_first_q;
       sector_abandon <= take & in_first_q & in_sector_q;
+      sector_end <= take & beat_last;
     end
   end
 
@@ -213,12 +223,12 @@ module rsb_ingest (
     if (reset_q) begin
       sector_pair <= 1'b0;
       sector_offset <= '0;
-      sector_seq <= 1'b0;
+      sector_seq <= '0;
       sector_gen <= 1'b0;
     end else if (take & in_first_q) begin
       sector_pair <= alloc_pair;
       sector_offset <= offset_committed;
-      sector_seq <= !seq_q;
+      sector_seq <= seq_next;
       sector_gen <= gen_commit;
     end
   end
@@ -239,7 +249,7 @@ module rsb_ingest (
   logic        p2_last;
   logic [13:0] p2_beat;
   logic        p2_pair;
-  logic        p2_seq;
+  logic [SEQ_BITS-1:0] p2_seq;
   logic [23:0] p2_a;
   logic [23:0] p2_b;
   logic [15:0] p2_timing;
@@ -279,7 +289,7 @@ module rsb_ingest (
   logic               s2_last;
   logic [13:0]        s2_beat;
   logic               s2_pair;
-  logic               s2_seq;
+  logic [SEQ_BITS-1:0] s2_seq;
   logic [23:0]        s2_a;
   logic [23:0]        s2_b;
   logic [15:0]        s2_timing;
@@ -526,7 +536,7 @@ module rsb_ingest (
 
   logic        t1_valid;
   logic        t1_pair;
-  logic        t1_seq;
+  logic [SEQ_BITS-1:0] t1_seq;
   logic [8:0]  t1_index;
   logic [63:0] t1_row;
 
@@ -577,7 +587,7 @@ module rsb_ingest (
   endfunction
 
   logic [2:0]  b2_parity;
-  logic        t2_seq;
+  logic [SEQ_BITS-1:0] t2_seq;
   logic [8:0]  t2_index;
 
   always_ff @(posedge clk) begin
@@ -620,8 +630,8 @@ module rsb_ingest (
 
   // PROGRESS
   // Updated from the presented writes, so a limit only covers writes presented in an earlier cycle.
-  logic       timing_seq_q;
-  logic [8:0] timing_count_q;
+  logic [SEQ_BITS-1:0] timing_seq_q;
+  logic [8:0]          timing_count_q;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -643,7 +653,7 @@ module rsb_ingest (
   always_ff @(posedge clk) begin
     if (reset_q) begin
       fill_pair <= 1'b0;
-      fill_seq <= 1'b0;
+      fill_seq <= '0;
     end else if (b2_q.valid & b2_q.start) begin
       fill_pair <= b2_q.pair;
       fill_seq <= b2_q.seq;
@@ -652,7 +662,7 @@ module rsb_ingest (
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
-      timing_seq_q <= 1'b0;
+      timing_seq_q <= '0;
       timing_count_q <= '0;
     end else if (t_wr_valid) begin
       timing_seq_q <= t2_seq;

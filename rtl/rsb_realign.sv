@@ -1,6 +1,7 @@
 // Reader B realignment: reads raw words behind ingest, filters them and writes the aligned words back in place.
 module rsb_realign #(
-  parameter int TAPS = 6
+  parameter int TAPS = 6,
+  parameter int SEQ_BITS = 3
 ) (
   input  logic                 clk,
   input  logic                 reset,
@@ -10,13 +11,14 @@ module rsb_realign #(
   input  logic                 gen_active,
   input  logic                 sector_valid,
   input  logic                 sector_abandon,
+  input  logic                 sector_end,
   input  logic                 sector_pair,
   input  logic [6:0]           sector_offset,
-  input  logic                 sector_seq,
+  input  logic [SEQ_BITS-1:0]  sector_seq,
   input  logic                 sector_gen,
   input  logic                 fill_active,
   input  logic                 fill_pair,
-  input  logic                 fill_seq,
+  input  logic [SEQ_BITS-1:0]  fill_seq,
   input  logic [12:0]          fill_word_limit,
   input  logic [8:0]           fill_timing_limit,
   input  logic                 ing_b_next_valid,
@@ -86,33 +88,43 @@ module rsb_realign #(
   end
 
   // SECTOR QUEUE
-  logic       current_valid;
-  logic       current_pair;
-  logic [6:0] current_offset;
-  logic       current_seq;
-  logic       current_gen;
-  logic       current_fill_seen;
-  logic       current_fill_full;
-  logic [2:0] current_switch_count;
-  logic       queue_valid;
-  logic       queue_pair;
-  logic [6:0] queue_offset;
-  logic       queue_seq;
-  logic       queue_gen;
-  logic       queue_fill_seen;
-  logic       queue_fill_full;
-  logic [2:0] queue_switch_count;
-  logic       drain_valid;
-  logic       drain_gen;
-  logic       current_match;
-  logic       queue_match;
-  logic       new_match;
-  logic       limits_full;
-  logic       current_fill_done;
-  logic       run;
-  logic       front_done;
-  logic       last_write;
-  logic       abandon_current;
+  // Each sector is matched to ingest's progress by pair and sequence number. Ingest shows the latest sector whose
+  // start mark it has presented. A descriptor reaches realign five cycles before its own start mark (six behind the
+  // spare entry of ingest's B queue), and at most one first beat is taken a cycle, so a sector that realign waits for
+  // is at most six sectors later than the one shown. An abandoned sector sends no stop mark and stays shown until the
+  // next start mark. A sector whose fill realign saw end counts its fill as over for good within SWITCH_WAIT cycles,
+  // before seven more sectors can be shown. Eight sequence numbers (SEQ_BITS = 3) therefore never let a descriptor
+  // take the fill of another sector, stale or not, for its own.
+  logic                current_valid;
+  logic                current_pair;
+  logic [6:0]          current_offset;
+  logic [SEQ_BITS-1:0] current_seq;
+  logic                current_gen;
+  logic                current_fill_seen;
+  logic                current_fill_full;
+  logic [2:0]          current_switch_count;
+  logic                current_ended;
+  logic                queue_valid;
+  logic                queue_pair;
+  logic [6:0]          queue_offset;
+  logic [SEQ_BITS-1:0] queue_seq;
+  logic                queue_gen;
+  logic                queue_fill_seen;
+  logic                queue_fill_full;
+  logic [2:0]          queue_switch_count;
+  logic                queue_ended;
+  logic                drain_valid;
+  logic                drain_gen;
+  logic                current_match;
+  logic                queue_match;
+  logic                new_match;
+  logic                limits_full;
+  logic                current_fill_done;
+  logic                run;
+  logic                front_done;
+  logic                front_leaves;
+  logic                last_write;
+  logic                abandon_current;
 
   assign current_match = fill_active & (fill_pair == current_pair) & (fill_seq == current_seq);
   assign queue_match = fill_active & (fill_pair == queue_pair) & (fill_seq == queue_seq);
@@ -126,16 +138,29 @@ module rsb_realign #(
   assign current_fill_done = current_fill_full | (current_switch_count == SWITCH_WAIT);
 
   assign run = current_valid & (current_gen == gen_active) & ~flushing & ~abandon_current;
+  assign front_leaves = front_done | soft_clear;
 
-  // ABANDONED SECTOR
-  // A first beat inside a sector abandons it. A queued one is simply overwritten by the next descriptor. A running
-  // one stops issuing and is cleared like an abort once the previous sector's last words are written, so that none
-  // of its words can land on top of the next sector's ingest. It never signals align_done.
+  // SECTOR END AND ABANDONED SECTOR
+  // The last beat (sector_end) and a first beat that abandons a sector (sector_abandon) both apply to the sector
+  // being filled, which is the latest descriptor realign holds: the queued one if there is one, else the current
+  // one. When the queue moves up in the same cycle, it applies to the new current one.
+  // A sector completes only after its end (ISSUE SELECT), so a sector abandoned before its last beat never signals
+  // align_done, even when all its words were written earlier. A queued abandoned sector is simply overwritten by
+  // the next descriptor. A running one stops issuing and is cleared like an abort once the previous sector's last
+  // words are written, so that none of its words can land on top of the next sector's ingest.
+  logic mark_moving;                    // the mark applies to the sector that moves from the queue to current
+  logic mark_current;                   // the mark applies to the current sector, which stays
+
+  assign mark_moving = queue_valid & front_leaves;
+  assign mark_current = ~queue_valid & current_valid & ~front_leaves;
+
   always_ff @(posedge clk) begin
-    if (clear | soft_clear) begin
+    if (clear) begin
       abandon_current <= 1'b0;
-    end else if (sector_abandon & (queue_valid ? front_done : current_valid)) begin
+    end else if (sector_abandon & (mark_moving | mark_current)) begin
       abandon_current <= 1'b1;
+    end else if (front_leaves) begin
+      abandon_current <= 1'b0;
     end
   end
 
@@ -146,19 +171,21 @@ module rsb_realign #(
       current_valid <= 1'b0;
       current_pair <= 1'b0;
       current_offset <= 7'd0;
-      current_seq <= 1'b0;
+      current_seq <= '0;
       current_gen <= 1'b0;
       current_fill_seen <= 1'b0;
       current_fill_full <= 1'b0;
       current_switch_count <= 3'd0;
+      current_ended <= 1'b0;
       queue_valid <= 1'b0;
       queue_pair <= 1'b0;
       queue_offset <= 7'd0;
-      queue_seq <= 1'b0;
+      queue_seq <= '0;
       queue_gen <= 1'b0;
       queue_fill_seen <= 1'b0;
       queue_fill_full <= 1'b0;
       queue_switch_count <= 3'd0;
+      queue_ended <= 1'b0;
       drain_valid <= 1'b0;
       drain_gen <= 1'b0;
     end else begin
@@ -167,13 +194,15 @@ module rsb_realign #(
       if (current_fill_seen & ~current_match & (current_switch_count != SWITCH_WAIT)) begin
         current_switch_count <= current_switch_count + 3'd1;
       end
+      current_ended <= current_ended | (sector_end & mark_current);
       queue_fill_seen <= queue_fill_seen | queue_match;
       queue_fill_full <= queue_fill_full | (queue_match & limits_full);
       if (queue_fill_seen & ~queue_match & (queue_switch_count != SWITCH_WAIT)) begin
         queue_switch_count <= queue_switch_count + 3'd1;
       end
+      queue_ended <= queue_ended | (sector_end & queue_valid);
 
-      if (front_done | soft_clear) begin
+      if (front_leaves) begin
         current_valid <= queue_valid;
         current_pair <= queue_pair;
         current_offset <= queue_offset;
@@ -185,6 +214,7 @@ module rsb_realign #(
         if (queue_fill_seen & ~queue_match & (queue_switch_count != SWITCH_WAIT)) begin
           current_switch_count <= queue_switch_count + 3'd1;
         end
+        current_ended <= queue_ended | (sector_end & queue_valid);
         queue_valid <= 1'b0;
         drain_valid <= front_done;
         drain_gen <= current_gen;
@@ -193,7 +223,7 @@ module rsb_realign #(
       end
 
       if (sector_valid) begin
-        if (~current_valid | ((front_done | soft_clear) & ~queue_valid)) begin
+        if (~current_valid | (front_leaves & ~queue_valid)) begin
           current_valid <= 1'b1;
           current_pair <= sector_pair;
           current_offset <= sector_offset;
@@ -202,6 +232,7 @@ module rsb_realign #(
           current_fill_seen <= new_match;
           current_fill_full <= new_match & limits_full;
           current_switch_count <= 3'd0;
+          current_ended <= 1'b0;
         end else begin
           queue_valid <= 1'b1;
           queue_pair <= sector_pair;
@@ -211,6 +242,7 @@ module rsb_realign #(
           queue_fill_seen <= new_match;
           queue_fill_full <= new_match & limits_full;
           queue_switch_count <= 3'd0;
+          queue_ended <= 1'b0;
         end
       end
     end
@@ -231,22 +263,35 @@ module rsb_realign #(
   // OUTPUT BUFFER STATE
   logic [40:0] out_entry [OUT_DEPTH];   // {last, pair, word}
   logic [3:0]  out_write_pointer;
-  logic [3:0]  out_read_pointer;
-  logic [3:0]  out_count;
+  logic [3:0]  out_read_pointer;        // oldest word not yet written
+  logic [3:0]  out_second_pointer;      // the word after it
+  logic [3:0]  out_third_pointer;
+  logic [3:0]  out_count;               // words not yet written
   logic [3:0]  out_reserved;            // words issued and not yet written
-  logic [1:0]  write_bank;
+  logic [1:0]  write_bank;              // bank and row of the oldest word not yet written
   logic [10:0] write_addr;
+  logic [1:0]  write_bank_next;
+  logic [10:0] write_addr_next;
+  logic        write_skipped;           // the word after the oldest was written ahead of it
   logic        write_go;
   logic        head_pair;
   logic        head_last;
+  logic        second_last;
 
+  assign out_second_pointer = (out_read_pointer == 4'(OUT_DEPTH - 1)) ? 4'd0 : out_read_pointer + 4'd1;
+  assign out_third_pointer = (out_second_pointer == 4'(OUT_DEPTH - 1)) ? 4'd0 : out_second_pointer + 4'd1;
   assign head_pair = out_entry[out_read_pointer][39];
   assign head_last = out_entry[out_read_pointer][40];
+  assign second_last = out_entry[out_second_pointer][40];
+  assign write_bank_next = (write_bank == 2'd2) ? 2'd0 : write_bank + 2'd1;
+  assign write_addr_next = (write_bank == 2'd2) ? write_addr + 11'd1 : write_addr;
 
-  // READ ORDER
-  // Ingest writes two words in three cycles into rotating banks. A read that trails it by a multiple of three words
-  // meets its bank once in every three cycles and can never catch up, so a read blocked by ingest takes the next word
-  // first and the blocked one in the following cycle.
+  // READ AND WRITE ORDER
+  // Ingest writes two words in three cycles into rotating banks. A stream of reads or writes in word order that meets
+  // ingest's bank waits a cycle and falls into step with ingest: after ingest's idle cycle it meets ingest's next word
+  // again, and it never passes 2/3 of a word a cycle. So a read or a write may take the word after its oldest one
+  // first and the passed one in the following cycle, which lets it pass ingest's bank and catch up. A write never
+  // goes ahead across the last word of a sector, so the last word is always the last one written.
   logic [12:0] read_word;               // oldest word not yet read
   logic [1:0]  read_bank;
   logic [10:0] read_addr;
@@ -260,6 +305,11 @@ module rsb_realign #(
   logic        next_allowed;
   logic        read_in_order;
   logic        read_ahead;
+  logic        ingest_on_write;
+  logic        ingest_on_write_next;
+  logic        write_in_order;
+  logic        write_ahead;
+  logic [1:0]  write_select_bank;
 
   assign read_bank_next = (read_bank == 2'd2) ? 2'd0 : read_bank + 2'd1;
   assign read_addr_next = (read_bank == 2'd2) ? read_addr + 11'd1 : read_addr;
@@ -269,51 +319,99 @@ module rsb_realign #(
   assign read_allowed = current_fill_done | (current_match & (read_word < fill_word_limit));
   assign next_allowed = current_fill_done | (current_match & (read_word + 13'd1 < fill_word_limit));
 
-  assign read_in_order = run
+  assign ingest_on_write = ing_b_next_valid & (ing_b_next_pair == head_pair) & (ing_b_next_bank == write_bank);
+  assign ingest_on_write_next = ing_b_next_valid & (ing_b_next_pair == head_pair)
+                              & (ing_b_next_bank == write_bank_next);
+
+  // READ AND WRITE SELECT
+  // Each cycle takes the most accesses it can: a read and a write in two banks that ingest leaves free, else one of
+  // them. Among equal counts it prefers words in order, the write's first, so that a word is taken ahead only where it
+  // gains an access, then a write owed after its successor, then the read. Behind ingest in the same pair this reads
+  // and writes 11/12 of a word a cycle, where a fixed priority (the read first, or the write first) lets the read,
+  // the write and ingest's writes settle into 2/3 of a word a cycle each, the ingest rate.
+  logic        read_order_ok;           // the oldest unread word (or the one owed) can be read
+  logic        read_ahead_ok;           // the word after it can be read ahead
+  logic        write_order_ok;          // the oldest unwritten word can be written
+  logic        write_ahead_ok;          // the word after it can be written ahead
+  logic        shared;                  // the read and the write are in the same pair
+  logic        both_order;
+  logic        read_ahead_write_order;
+  logic        read_order_write_ahead;
+  logic        both_ahead;
+  logic        read_go;
+  logic        ahead_go;
+  logic        order_go;
+  logic [1:0]  select_bank;
+  logic [10:0] select_addr;
+
+  assign read_order_ok = run
                        & (read_word != WORDS)
                        & read_allowed
                        & (raw_reserved != 4'(RAW_DEPTH))
                        & ~ingest_on_read;
 
-  assign read_ahead = run
-                    & ~read_skipped
-                    & ingest_on_read
-                    & (read_word != LAST_WORD)
-                    & (read_word != WORDS)
-                    & next_allowed
-                    & (raw_reserved < 4'(RAW_DEPTH - 1))
-                    & ~ingest_on_next;
+  assign read_ahead_ok = run
+                       & ~read_skipped
+                       & (read_word != LAST_WORD)
+                       & (read_word != WORDS)
+                       & next_allowed
+                       & (raw_reserved < 4'(RAW_DEPTH - 1))
+                       & ~ingest_on_next;
 
-  // READ AND WRITE SELECT
-  // The read goes first unless the output buffer is nearly full. With the write first, a read and a write that
-  // trail each other by a multiple of three words meet in one bank on every word and both settle at 2/3 of a word
-  // a cycle. With the read first, a blocked write falls one word behind the reads and then no longer meets them.
-  logic [1:0]  select_bank;
-  logic [10:0] select_addr;
-  logic        read_wanted;
-  logic        write_wanted;
-  logic        write_urgent;
-  logic        same_bank;
-  logic        read_go;
-  logic        ahead_go;
-  logic        order_go;
+  assign write_order_ok = (out_count != 4'd0) & ~flushing & ~ingest_on_write;
 
-  assign read_wanted = read_in_order | read_ahead;
+  assign write_ahead_ok = ~write_skipped
+                        & (out_count >= 4'd2)
+                        & ~flushing
+                        & ~ingest_on_write_next
+                        & ~head_last
+                        & ~second_last;
+
+  assign shared = head_pair == current_pair;
+  assign both_order = read_order_ok & write_order_ok & ~(shared & (read_bank == write_bank));
+  assign read_ahead_write_order = read_ahead_ok & write_order_ok & ~(shared & (read_bank_next == write_bank));
+  assign read_order_write_ahead = read_order_ok & write_ahead_ok & ~(shared & (read_bank == write_bank_next));
+  assign both_ahead = read_ahead_ok & write_ahead_ok & ~(shared & (read_bank == write_bank));
+
+  always_comb begin
+    read_in_order = 1'b0;
+    read_ahead = 1'b0;
+    write_in_order = 1'b0;
+    write_ahead = 1'b0;
+    if (both_order) begin
+      read_in_order = 1'b1;
+      write_in_order = 1'b1;
+    end else if (read_ahead_write_order) begin
+      read_ahead = 1'b1;
+      write_in_order = 1'b1;
+    end else if (read_order_write_ahead) begin
+      read_in_order = 1'b1;
+      write_ahead = 1'b1;
+    end else if (both_ahead) begin
+      read_ahead = 1'b1;
+      write_ahead = 1'b1;
+    end else if (write_order_ok & write_skipped) begin
+      write_in_order = 1'b1;
+    end else if (read_order_ok) begin
+      read_in_order = 1'b1;
+    end else if (write_order_ok) begin
+      write_in_order = 1'b1;
+    end else if (read_ahead_ok) begin
+      read_ahead = 1'b1;
+    end else if (write_ahead_ok) begin
+      write_ahead = 1'b1;
+    end
+  end
+
+  assign write_go = write_in_order | write_ahead;
+  assign write_select_bank = write_ahead ? write_bank_next : write_bank;
+  assign last_write = write_in_order & head_last;
+
+  assign read_go = read_in_order | read_ahead;
+  assign order_go = read_in_order;
+  assign ahead_go = read_ahead;
   assign select_bank = read_in_order ? read_bank : read_bank_next;
   assign select_addr = read_in_order ? read_addr : read_addr_next;
-
-  assign write_wanted = (out_count != 4'd0)
-                      & ~flushing
-                      & ~(ing_b_next_valid & (ing_b_next_pair == head_pair) & (ing_b_next_bank == write_bank));
-
-  assign write_urgent = out_count >= 4'(OUT_DEPTH - 4);
-  assign same_bank = (head_pair == current_pair) & (write_bank == select_bank);
-
-  assign read_go = read_wanted & ~(write_wanted & write_urgent & same_bank);
-  assign order_go = read_go & read_in_order;
-  assign ahead_go = read_go & ~read_in_order;
-  assign write_go = write_wanted & ~(read_go & same_bank);
-  assign last_write = write_go & head_last;
 
   // TIMING FETCH SELECT
   logic [8:0]  fetch_block;
@@ -490,7 +588,8 @@ module rsb_realign #(
   assign issue_last = issue_word == LAST_WORD;
   assign issue_spans = issue_offset > 7'd122;
   assign issue_crosses = issue_offset >= 7'd122;
-  assign raw_ready = issue_last | raw_head_present;
+  // The last word reads no raw word. It waits for the sector's last beat, so the land never comes before it.
+  assign raw_ready = issue_last ? current_ended : raw_head_present;
   assign timing_ready = issue_spans ? (timing_count >= 3'd2) : (timing_count != 3'd0);
   assign window_next = issue_last ? 36'd0 : raw_head;
 
@@ -638,6 +737,7 @@ module rsb_realign #(
       out_reserved <= 4'd0;
       write_bank <= 2'd0;
       write_addr <= 11'd0;
+      write_skipped <= 1'b0;
     end else begin
       if (filter_valid) begin
         if (out_write_pointer == 4'(OUT_DEPTH - 1)) begin
@@ -646,26 +746,30 @@ module rsb_realign #(
           out_write_pointer <= out_write_pointer + 4'd1;
         end
       end
-      if (write_go) begin
-        if (out_read_pointer == 4'(OUT_DEPTH - 1)) begin
-          out_read_pointer <= 4'd0;
-        end else begin
-          out_read_pointer <= out_read_pointer + 4'd1;
-        end
-      end
       out_count <= out_count + 4'(filter_valid) - 4'(write_go);
       out_reserved <= out_reserved + 4'(issue_go) - 4'(write_go);
+
+      // A word written ahead leaves the oldest word in place. The oldest word written late moves both on by two.
+      if (write_ahead) begin
+        write_skipped <= 1'b1;
+      end else if (write_in_order) begin
+        write_skipped <= 1'b0;
+        out_read_pointer <= write_skipped ? out_third_pointer : out_second_pointer;
+      end
 
       if (last_write) begin
         write_bank <= 2'd0;
         write_addr <= 11'd0;
-      end else if (write_go) begin
-        if (write_bank == 2'd2) begin
-          write_bank <= 2'd0;
-          write_addr <= write_addr + 11'd1;
+      end else if (write_in_order & write_skipped) begin
+        if (write_bank == 2'd0) begin
+          write_bank <= 2'd2;
         end else begin
-          write_bank <= write_bank + 2'd1;
+          write_bank <= write_bank - 2'd1;
+          write_addr <= write_addr + 11'd1;
         end
+      end else if (write_in_order) begin
+        write_bank <= write_bank_next;
+        write_addr <= write_addr_next;
       end
     end
   end
@@ -687,9 +791,9 @@ module rsb_realign #(
       wr_valid <= write_go;
       if (write_go) begin
         wr_pair <= head_pair;
-        wr_bank <= write_bank;
-        wr_addr <= write_addr;
-        wr_data <= out_entry[out_read_pointer][38:0];
+        wr_bank <= write_select_bank;
+        wr_addr <= write_ahead ? write_addr_next : write_addr;
+        wr_data <= out_entry[write_ahead ? out_second_pointer : out_read_pointer][38:0];
       end
       last_written <= last_write;
       align_done <= last_written;

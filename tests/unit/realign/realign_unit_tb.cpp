@@ -40,6 +40,8 @@ struct Sector {
   long last_write_cycle = -1;
   long done_cycle = -1;
   int writes = 0;
+  int write_next = 0;                // oldest word not yet written
+  bool write_ahead = false;          // write_next + 1 was written before write_next
   bool parity_seen = false;
 };
 
@@ -221,12 +223,14 @@ int main(int argc, char** argv) {
 
     // PORT REGISTER: PROCESS THE BEAT THAT ARRIVED LAST CYCLE
     bool sector_valid = false;
+    bool sector_end = false;
     if (port_valid) {
       Sector& sector = sectors[port_sector];
+      sector_end = port_beat == kBeats - 1;
       if (port_beat == 0) {
         sector_valid = true;
         sector.seq = seq;
-        seq ^= 1;
+        seq = (seq + 1) & 7;
         sector.gen = gen_commit;
         sector.started = true;
         bool commit_owed = has_first && gen_commit == 0;
@@ -322,6 +326,7 @@ int main(int argc, char** argv) {
 
     // INPUTS
     top->sector_valid = sector_valid;
+    top->sector_end = sector_end;
     if (sector_valid) {
       const Sector& sector = sectors[port_sector];
       top->sector_pair = sector.pair;
@@ -385,8 +390,16 @@ int main(int argc, char** argv) {
       } else {
         Sector& sector = sectors[align_order.front()];
         if (top->wr_pair != sector.pair) fail(cycle, "write to the wrong pair");
-        if (word != sector.writes) {
-          fail(cycle, "write order: word " + std::to_string(word) + " expected " + std::to_string(sector.writes));
+        // Words are written in order, except that a word may go one ahead of the oldest unwritten one, which then
+        // follows at once.
+        if (word == sector.write_next) {
+          sector.write_next += sector.write_ahead ? 2 : 1;
+          sector.write_ahead = false;
+        } else if (word == sector.write_next + 1 && !sector.write_ahead) {
+          sector.write_ahead = true;
+        } else {
+          fail(cycle, "write order: word " + std::to_string(word) + " with word " + std::to_string(sector.write_next) +
+                          (sector.write_ahead ? " owed after its successor" : " the oldest unwritten one"));
         }
         if (word < kWords && top->wr_data != sector.expect[word]) {
           char text[160];
@@ -444,7 +457,9 @@ int main(int argc, char** argv) {
         align_order.pop_front();
         sector.done_cycle = cycle;
         if (top->align_done_pair != sector.pair) fail(cycle, "align_done pair");
-        if (sector.writes != kWords) fail(cycle, "align_done after " + std::to_string(sector.writes) + " writes");
+        if (sector.writes != kWords || sector.write_next != kWords) {
+          fail(cycle, "align_done after " + std::to_string(sector.writes) + " writes");
+        }
         long from_beat = cycle - sector.last_beat_cycle;
         long from_write = cycle - sector.last_write_cycle;
         max_latency_beat = std::max(max_latency_beat, from_beat);
