@@ -176,41 +176,39 @@ module rsb_slot_manager (
   assign bist_refuse = bist_request_q && !bist_ok;
 
   // SECTORS IN REALIGN
-  // Every sector is kept in allocation order with an abandoned flag. Realign drops an abandoned sector without an
-  // align_done, so the queue steps over it once it reaches the head.
+  // Every sector that is neither abandoned nor landed is kept in allocation order. A first beat that abandons a
+  // sector takes that sector's entry, since the abandoned sector is always the latest one allocated, so sectors cut
+  // short never fill the queue however closely they follow a sector that has yet to land. Realign never signals
+  // align_done for an abandoned sector, so every align_done is for the sector at the head.
   logic [1:0] sector_head;
   logic [1:0] sector_tail;
-  logic [3:0] sector_abandoned;
   logic [1:0] latest_sector [2];        // queue entry of the last sector allocated to each pair
+  logic [1:0] alloc_entry;
   logic       allocating;
   logic       abandoning;
   logic       completing;
-  logic       skipping;
   logic       landing;
 
   assign allocating = alloc_req && !bist_busy && !bist_running;
   assign abandoning = allocating && alloc_abandon;
   assign completing = align_done && !bist_busy && !bist_running;
-  assign landing = completing && !sector_abandoned[sector_head];
-  assign skipping = !completing && sector_abandoned[sector_head] && (sector_head != sector_tail);
+  assign landing = completing;
+  assign alloc_entry = abandoning ? sector_tail - 2'd1 : sector_tail;
 
   always_ff @(posedge clk) begin
     if (reset_q || bist_accept) begin
       sector_head <= 2'd0;
       sector_tail <= 2'd0;
-      sector_abandoned <= 4'b0000;
       latest_sector[0] <= 2'd0;
       latest_sector[1] <= 2'd0;
     end else begin
-      if (abandoning) begin
-        sector_abandoned[sector_tail - 2'd1] <= 1'b1;
-      end
       if (allocating) begin
-        sector_abandoned[sector_tail] <= 1'b0;
-        sector_tail <= sector_tail + 2'd1;
-        latest_sector[alloc_pair] <= sector_tail;
+        if (!abandoning) begin
+          sector_tail <= sector_tail + 2'd1;
+        end
+        latest_sector[alloc_pair] <= alloc_entry;
       end
-      if (completing || skipping) begin
+      if (completing) begin
         sector_head <= sector_head + 2'd1;
       end
     end
