@@ -151,9 +151,10 @@ module rsb_ring_node (
 
   assign nack_frame = {OP_NACK, ring_node_id, in_register, 30'd0, core_reset_sync ? NACK_CORE_RESET : NACK_RETRY};
 
-  // The output also looks at the unregistered reset, so it is low in every cycle in which reset_q is high.
+  // Cleared on reset_q alone, like every register here, so frames sampled at edges r + 3 to s + 3 are dropped and
+  // ring_out_valid is low at edges r + 4 to s + 4 (doc/interface.rst, Resets).
   always_ff @(posedge clk) begin
-    if (reset_q || reset) begin
+    if (reset_q) begin
       ring_out_valid <= 1'b0;
       ring_out_frame <= '0;
     end else if (forward) begin

@@ -940,6 +940,150 @@ module ring_tb;
     $display("  ring requests %0d, core requests %0d", ring_request_count, core_request_count);
   endtask
 
+  // Ring reset windows at the ports, edge by edge (doc/interface.rst, Resets, Ring reset alone). With r and s the
+  // first and last edges at which ring_rst_n is sampled low: ring_out_valid is low at r + 4 to s + 4, frames sampled
+  // at r + 3 to s + 3 are dropped, and every other frame is handled as usual, so one sampled at r + 2 goes out at
+  // r + 3 and one sampled at s + 4 at s + 5.
+  localparam int WINDOW_EDGES = 64;
+
+  task automatic reset_window_run(input string what, input int first_low, input int last_low,
+                                  input logic slot_valid [WINDOW_EDGES], input logic [47:0] slot_frame [WINDOW_EDGES],
+                                  output logic out_valid [WINDOW_EDGES], output logic [47:0] out_frame [WINDOW_EDGES]);
+    // Slot k and the pin value for edge k are set half a nanosecond after edge k - 1, ahead of the driver, which
+    // presents the slot one nanosecond after that edge.
+    wait (drive_q.size() == 0);
+    @(posedge ring_clk);
+    #0.5;
+    for (int k = 1; k < WINDOW_EDGES; k++) begin
+      send(slot_valid[k], slot_frame[k]);
+      ring_rst_n <= !((k >= first_low) && (k <= last_low));
+      @(posedge ring_clk);
+      out_valid[k] = ring_out_valid;
+      out_frame[k] = ring_out_frame;
+      #0.5;
+    end
+    ring_rst_n <= 1'b1;
+    out_valid[0] = 1'b0;
+    out_frame[0] = '0;
+
+    for (int k = 2; k < WINDOW_EDGES; k++) begin
+      if ((k >= first_low + 4) && (k <= last_low + 4)) begin
+        if (out_valid[k]) begin
+          fail($sformatf("%s: ring_out_valid high at r + %0d, inside r + 4 to s + 4", what, k - first_low));
+        end
+      end else if (slot_valid[k - 1] && !for_node(slot_valid[k - 1], slot_frame[k - 1])
+                   && !((k - 1 >= first_low + 3) && (k - 1 <= last_low + 3))) begin
+        if (!out_valid[k] || (out_frame[k] != slot_frame[k - 1])) begin
+          fail($sformatf("%s: frame sampled at r + %0d not forwarded at r + %0d (out %b %h)", what, k - 1 - first_low,
+                         k - first_low, out_valid[k], out_frame[k]));
+        end
+      end
+    end
+  endtask
+
+  task automatic test_ring_reset_window();
+    localparam int R = 30;
+    logic        slot_valid [WINDOW_EDGES];
+    logic [47:0] slot_frame [WINDOW_EDGES];
+    logic        out_valid [WINDOW_EDGES];
+    logic [47:0] out_frame [WINDOW_EDGES];
+    logic [47:0] id_response;
+    logic [47:0] answer;
+    longint latency;
+    $display("%0t test_ring_reset_window", $realtime);
+    id_response = frame(OP_ACK, NODE, 8'h00, {8'h52, 8'h53, 8'h42, 8'(TAPS)});
+
+    // Foreign frames in every slot: the one sampled at r + 2 goes out at r + 3, those sampled at r + 3 to s + 3 are
+    // dropped, and the one sampled at s + 4 goes out at s + 5. The reset is three edges long.
+    for (int k = 0; k < WINDOW_EDGES; k++) begin
+      slot_valid[k] = (k >= 2) && (k <= R + 12);
+      slot_frame[k] = slot_valid[k] ? frame(2'(k % 4), NODE ^ 6'(1 + k % 7), 8'(k), 32'h9000_0000 + k) : '0;
+    end
+    reset_window_run("foreign frames", R, R + 2, slot_valid, slot_frame, out_valid, out_frame);
+    if (!out_valid[R + 3] || out_valid[R + 4] || out_valid[R + 6] || !out_valid[R + 7]) begin
+      fail("ring_out_valid around a ring reset of three edges is not high at r + 3, low at r + 4 to s + 4, high at s + 5");
+    end
+
+    // A response put out at r + 2 is sampled at r + 3. Foreign frames fill every other slot, so the response of
+    // the read sampled at edge 2 waits for the empty slot at r + 2. The reset is three edges long.
+    expect_write(8'h01, 32'h1);
+    for (int k = 0; k < WINDOW_EDGES; k++) begin
+      slot_valid[k] = (k >= 3) && (k <= R + 12) && (k != R + 2);
+      slot_frame[k] = slot_valid[k] ? frame(2'(k % 4), NODE ^ 6'(1 + k % 7), 8'(k), 32'hA000_0000 + k) : '0;
+    end
+    slot_valid[2] = 1'b1;
+    slot_frame[2] = frame(OP_READ, NODE, 8'h00, 32'h0);
+    response_q.delete();
+    reset_window_run("response at r + 2", R, R + 2, slot_valid, slot_frame, out_valid, out_frame);
+    if (!out_valid[R + 3] || (out_frame[R + 3] != id_response)) begin
+      fail($sformatf("response put out at r + 2 not sampled at r + 3 (out %b %h)", out_valid[R + 3], out_frame[R + 3]));
+    end
+    ring_cycles(40);
+    if (response_q.size() != 1) begin
+      fail($sformatf("%0d responses around a ring reset, expected the one at r + 3", response_q.size()));
+    end
+    response_q.delete();
+    inplace_q.delete();
+    expect_read(8'h00, {8'h52, 8'h53, 8'h42, 8'(TAPS)});
+
+    // A request sampled at r + 2 while another is pending is answered nack retry at r + 3; the pending one is
+    // abandoned without a response. Frames sampled at r + 3 are dropped, one sampled at s + 4 = r + 4 is
+    // forwarded. The reset is one edge long.
+    for (int k = 0; k < WINDOW_EDGES; k++) begin
+      slot_valid[k] = (k >= R - 6) && (k <= R + 8) && (k != R - 2) && (k != R + 2);
+      slot_frame[k] = slot_valid[k] ? frame(2'(k % 4), NODE ^ 6'(1 + k % 7), 8'(k), 32'hB000_0000 + k) : '0;
+    end
+    slot_valid[R - 2] = 1'b1;
+    slot_frame[R - 2] = frame(OP_READ, NODE, 8'h00, 32'h0);
+    slot_valid[R + 2] = 1'b1;
+    slot_frame[R + 2] = frame(OP_READ, NODE, 8'h01, 32'h0);
+    response_q.delete();
+    reset_window_run("busy request at r + 2", R, R, slot_valid, slot_frame, out_valid, out_frame);
+    if (out_valid[R - 1]) begin
+      fail("request sampled at r - 2 was not taken");
+    end
+    if (!out_valid[R + 3] || (out_frame[R + 3] != frame(OP_NACK, NODE, 8'h01, 32'd1))) begin
+      fail($sformatf("request sampled at r + 2 while busy not answered nack retry at r + 3 (out %b %h)", out_valid[R + 3],
+                     out_frame[R + 3]));
+    end
+    ring_cycles(40);
+    if (response_q.size() != 0) begin
+      fail($sformatf("a request pending at a ring reset was answered: %h", response_q[0]));
+    end
+    response_q.delete();
+    inplace_q.delete();
+    expect_read(8'h01, 32'h1);
+
+    // With the node idle, a request sampled at r + 2 is taken and abandoned (its write may or may not act), one
+    // sampled at r + 3 is dropped and one sampled at s + 4 is taken and answered. The reset is two edges long.
+    expect_write(8'h07, 32'h0);
+    for (int k = 0; k < WINDOW_EDGES; k++) begin
+      slot_valid[k] = 1'b0;
+      slot_frame[k] = '0;
+    end
+    slot_valid[R + 2] = 1'b1;
+    slot_frame[R + 2] = frame(OP_WRITE, NODE, 8'h07, 32'h155);
+    slot_valid[R + 3] = 1'b1;
+    slot_frame[R + 3] = frame(OP_WRITE, NODE, 8'h07, 32'h266);
+    slot_valid[R + 5] = 1'b1;
+    slot_frame[R + 5] = frame(OP_READ, NODE, 8'h00, 32'h0);
+    response_q.delete();
+    reset_window_run("idle requests at r + 2, r + 3 and s + 4", R, R + 1, slot_valid, slot_frame, out_valid, out_frame);
+    if (out_valid[R + 3] || out_valid[R + 4] || out_valid[R + 6]) begin
+      fail("request sampled at r + 2 or s + 4 not taken, or one sampled at r + 3 answered");
+    end
+    ring_cycles(40);
+    if ((response_q.size() != 1) || (response_q[0] != id_response)) begin
+      fail($sformatf("%0d responses after the ring reset, expected the ID read taken at s + 4", response_q.size()));
+    end
+    response_q.delete();
+    inplace_q.delete();
+    access(OP_READ, 8'h07, 32'h0, answer, latency);
+    if ((answer != frame(OP_ACK, NODE, 8'h07, 32'h0)) && (answer != frame(OP_ACK, NODE, 8'h07, 32'h155))) begin
+      fail($sformatf("BIST_INJECT after requests around a ring reset: %h", answer));
+    end
+  endtask
+
   initial begin
     ring_rst_n = 1'b0;
     core_rst_n = 1'b0;
@@ -954,6 +1098,7 @@ module ring_tb;
     test_coefficient_load();
     test_core_reset();
     test_ring_reset();
+    test_ring_reset_window();
 
     ring_cycles(10);
     $display("requests taken %0d, final responses %0d", taken_count, final_count);
