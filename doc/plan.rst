@@ -109,7 +109,17 @@ Realignment
 
 Realign handles one sector at a time, in allocation order, and keeps one more sector queued. It reads each raw B
 word once, holds a window of words w - 1, w and w + 1, and writes all 6,144 aligned words back with fresh parity.
-It runs at one word a cycle, 1.5 times the ingest rate, so its lag does not accumulate.
+While ingest fills the other pair it reads and writes one word a cycle, 1.5 times the ingest rate. Behind ingest in
+the same pair, a read or write stream in word order would fall into step with ingest's rotating banks and stay at
+2/3 of a word a cycle, so either stream may take the word after its oldest one first and the passed word in the next
+cycle. Realign then moves 11/12 of a word a cycle, and any lag, such as the one that a coefficient load leaves at
+the start of a new generation, is caught up within the sector.
+
+Each sector is matched to ingest's fill progress by pair and a 3-bit sequence number. A sector descriptor reaches
+realign five or six cycles before ingest presents the sector's first write and at most one sector starts a cycle,
+so eight numbers keep a descriptor from taking a stale fill of an abandoned sector for its own. Ingest also marks
+the edge that takes a sector's last beat, and realign writes the sector's last word only after it. So land_valid
+never comes before the last beat, and a sector abandoned at any point never lands.
 
 With the block's timing word {drift[7:0] signed, phase[7:0]} and j = p mod 128::
 
