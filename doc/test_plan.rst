@@ -76,13 +76,19 @@ run                checks                                                       
 =================  ===================================================================================  ===========
 test=workload      zero-gap sectors with one pair held and redetected continuously. Prints FIGURE       DR2, DR4,
                    align_cycles, iteration_cycles and first_sample_cycles, and each macro's access      DR12
-                   rate read from ACCESS_COUNT over the ring.
+                   rate read from ACCESS_COUNT over the ring. Every other run that lands a sector
+                   prints its own worst align_cycles, so the figure's minimum and maximum span all
+                   runs.
 test=reset_core    core reset alone in mid-traffic, then an ingest beat, a command and a ring request    resets
                    in the first cycle each may be taken, as the interface's section Resets gives. A
                    write is sent in every ring cycle from the release on. The one taken is served or
                    answered nack 2, and OFFSET_STAGED changes only if it was served.
-test=reset_ring    ring reset alone in mid-traffic, core traffic undisturbed, a request in the first     resets
-                   ring cycle out of reset.
+test=reset_ring    ring reset alone in mid-traffic, core traffic undisturbed, a request sampled at      resets
+                   r + 2 while one is pending (nack retry at r + 3), a request in the first ring cycle
+                   out of reset. Then a reset of three ring edges, r to s = r + 2, with a frame for
+                   another node in every ring cycle: the frame sampled at r + 2 goes out at r + 3,
+                   ring_out_valid is low at r + 4 to s + 4, and the frame sampled at s + 4 goes out at
+                   s + 5.
 test=commands      accept and refuse rules, hold and a first beat at one edge, redetect right after      DR2, DR3
                    det_last and right after a hold, pair 0 held with zero-gap sectors into pair 1
                    and a hold of pair 1 right after its land_valid (refused), det_ready back-pressure,
@@ -90,12 +96,23 @@ test=commands      accept and refuse rules, hold and a first beat at one edge, r
 test=offsets       cases neg64, zero, pos5 and pos63 over stale data from an earlier sector, every      DR5, SR1
                    position against the model, align_cycles. pos63 is committed while neg64 fills and
                    follows it with no gap, so its coefficients load once neg64 is aligned. At d = -64
-                   the last beat writes one B word and flushes another, which delays the next
-                   sector's first B word by a cycle inside ingest.
+                   the last beat writes one B word and flushes another, which delays the next sector's
+                   first B word by a cycle inside ingest. Then, after a core reset, at d = +63: a
+                   sector cut at 9,212 beats by a first beat 300 cycles later never lands and a hold
+                   of its pair is refused; sectors that pause for 300 cycles after beat 9,200 =
+                   (36,864 - 63) / 4 give no land_valid before the edge that takes beat 9,215, holds
+                   presented in every cycle are refused before it and accepted from its edge on, and a
+                   hold aimed at the edge of land_valid is accepted.
 test=zone          zone change in mid-sector with zero-gap sectors. The current sector keeps the old    DR6, SR2
                    set and the next one uses the new set. Staging writes and a commit while the load
-                   is pending get nack retry, an offset write after the commit does not reach the
-                   next sector, a commit made while ingest is idle loads at once.
+                   is pending get nack retry, an offset write after the commit does not reach the next
+                   sector, a commit made while ingest is idle loads at once. Then, after a core reset,
+                   pair 0 held and redetected while twelve sectors go back to back into pair 1, with a
+                   commit about 2,000 cycles into each of the first nine: four of the same set at
+                   d = 0, then d = -64 and d = 0 with the same coefficients, then d = +63, -64 and -17
+                   with new ones; then three back to back into pair 0 with zone changes while pair 1
+                   is held. Every sector lands within 64 cycles of its last beat, and the last of each
+                   series is read against the formula.
 test=phase         case dr1, position by position.                                                      DR1
 test=ring          forwarding, collisions with forwarded frames, a second request while one is          ring
                    pending, nack 3 on unknown and read-only registers, reset values of every register.
@@ -106,9 +123,16 @@ test=bist          BIST passes on every macro, each BIST_INJECT bit flags its ow
 test=parity        parity_inject on A words, PARITY_COUNT_0 and PARITY_ADDR_0, clear_counters.          parity
                    Back-to-back iterations over the bad words until PARITY_COUNT_0 saturates at
                    0xFFFF, with PARITY_ADDR_0 unchanged.
-test=abandon       a first beat inside a sector: the abandoned sector never lands, its pair is idle,     abandon
-                   and the next one lands within 64 cycles. An older sector that lands after the
-                   newer one in its pair was abandoned leaves that pair idle.
+test=abandon       a first beat inside a sector: the abandoned sector never lands, its pair is idle,    abandon
+                   and the next one lands within 64 cycles. An older sector that lands after the newer
+                   one in its pair was abandoned leaves that pair idle. Then, each after a core reset
+                   and the land_valid of one complete sector, sectors cut short at one beat a cycle (F
+                   one beat, T two beats, _ an idle cycle) in the patterns FFF, F_FF, TFF, FF_FF,
+                   FF__FF and FFFF, and a complete sector ten cycles later, which lands within 64
+                   cycles with its record as the formula gives. Also sectors of 2, 3 and 29 beats 65
+                   cycles after two complete ones: the unfinished 29-beat sector gives no land_valid
+                   for 8,000 cycles, STATUS shows pair 0 filling and aligning and pair 1 idle, and
+                   once its other beats arrive it lands with the formula's record.
 =================  ===================================================================================  ===========
 
 Coverage

@@ -5,7 +5,7 @@ module rsb_tb;
   // SIZES AND CODES
   localparam int BEATS = 9216;
   localparam int POSITIONS = 36864;
-  localparam int SECTORS = 24;
+  localparam int SECTORS = 32;
   localparam int COEFFS = 160;              // 16 phase sets at the largest TAPS
   localparam int COEFF_WORDS = 40;
   localparam int ALIGN_LIMIT = 64;
@@ -172,11 +172,12 @@ module rsb_tb;
 
   // FAILURES
   int errors = 0;
+  int max_errors = 20;                      // +max_errors=N lets a debugging run go on past 20
 
   task automatic fail(input string message);
     errors++;
     $display("%0t ns, core cycle %0d: MISMATCH %s", $time, cyc, message);
-    if (errors >= 20) begin
+    if (errors >= max_errors) begin
       $display("run %s stopped after %0d mismatches", test_name, errors);
       $display("BENCH FAIL");
       $finish;
@@ -440,10 +441,18 @@ module rsb_tb;
   logic [31:0] ring_event_data [$];
   time         core_rst_low_time = 0;
 
+  // registers updated at edges r + 3 to s + 3 take their reset values
   function automatic bit ring_in_reset(input int edge_number);
     if (edge_number < 3) return 1'b1;
     return !ring_rst_at[(edge_number - 3) % 16];
   endfunction
+
+  // what the ports showed at the latest ring edges, for checks around a ring reset
+  localparam int RING_LOG = 64;
+  logic        ring_log_in_valid  [RING_LOG];
+  logic [47:0] ring_log_in_frame  [RING_LOG];
+  logic        ring_log_out_valid [RING_LOG];
+  logic [47:0] ring_log_out_frame [RING_LOG];
 
   function automatic bit core_reset_recent();
     return !core_rst_n || ($time - core_rst_low_time < 120);
@@ -463,9 +472,15 @@ module rsb_tb;
       $display("ring trace %0d: rst %0b in %0b %012h out %0b %012h", e, ring_rst_n, ring_in_valid, ring_in_frame, ring_out_valid, ring_out_frame);
     end
     ring_rst_at[e % 16] = ring_rst_n;
+    ring_log_in_valid[e % RING_LOG] = ring_in_valid;
+    ring_log_in_frame[e % RING_LOG] = ring_in_frame;
+    ring_log_out_valid[e % RING_LOG] = ring_out_valid;
+    ring_log_out_frame[e % RING_LOG] = ring_out_frame;
     ours = ring_prev_valid && ring_prev_frame[47:46] < 2'd2 && ring_prev_frame[45:40] == NODE;
     if (e >= 6) begin
-      if (ring_in_reset(e) || ring_in_reset(e - 1)) begin
+      // Ring reset alone: ring_out_valid is low at edges r + 4 to s + 4 and the frames sampled at r + 3 to s + 3
+      // are dropped. The frame sampled at r + 2 is handled as usual at r + 3.
+      if (ring_in_reset(e - 1)) begin
         if (ring_out_valid !== 1'b0) fail("ring_out_valid is high while the ring node is in reset");
         if (ours) ring_event(EVENT_LOST, 0, '0);
         ring_outstanding = 1'b0;
@@ -597,9 +612,13 @@ module rsb_tb;
 
   // INGEST DRIVER
   int  job_sector [$];
-  int  job_start  [$];                      // -1 at once, -2 the cycle after cmd_ready is seen high, else the edge of beat 0
-  int  job_beats  [$];
+  int  job_start  [$];                      // -1 at once, -2 the cycle after cmd_ready is seen high, -3 after job_idle
+                                            // idle cycles that follow the previous beat, else the edge of the first beat
+  int  job_from   [$];                      // first beat of the job; beat 0 carries ing_first, a later one continues
+  int  job_beats  [$];                      // the job ends before this beat
   int  job_gap    [$];                      // percent of idle cycles inside the sector
+  int  job_idle   [$];
+  int  drv_last_edge = 0;                   // edge that samples the latest beat driven
   bit  drv_active = 1'b0;
   bit  drv_abort = 1'b0;
   bit  drv_junk = 1'b0;                     // idle cycles carry beats without ing_first
@@ -609,18 +628,27 @@ module rsb_tb;
   int  drv_gap = 0;
   int  drv_tag_sector = -1;                 // the sector of the beat on the port
 
-  task automatic queue_sector(input int s, input int start, input int gap);
+  task automatic queue_job(input int s, input int start, input int from, input int to, input int gap, input int idle);
     job_sector.push_back(s);
     job_start.push_back(start);
-    job_beats.push_back(BEATS);
+    job_from.push_back(from);
+    job_beats.push_back(to);
     job_gap.push_back(gap);
+    job_idle.push_back(idle);
+  endtask
+
+  task automatic queue_sector(input int s, input int start, input int gap);
+    queue_job(s, start, 0, BEATS, gap, 0);
   endtask
 
   task automatic queue_beats(input int s, input int start, input int count);
-    job_sector.push_back(s);
-    job_start.push_back(start);
-    job_beats.push_back(count);
-    job_gap.push_back(0);
+    queue_job(s, start, 0, count, 0, 0);
+  endtask
+
+  // beats from to to - 1 of sector s at one a cycle, the first one idle cycles after the previous beat driven;
+  // from = 0 starts the sector with ing_first, a later from continues it
+  task automatic queue_after(input int s, input int idle, input int from, input int to);
+    queue_job(s, -3, from, to, 0, idle);
   endtask
 
   function automatic bit ingest_idle();
@@ -638,17 +666,22 @@ module rsb_tb;
       start = 1'b0;
       if (job_start[0] == -1) start = 1'b1;
       else if (job_start[0] == -2) start = cmd_ready;
+      else if (job_start[0] == -3) start = cyc + 1 >= drv_last_edge + job_idle[0] + 1;
       else if (cyc + 1 >= job_start[0]) start = 1'b1;
       if (start && job_start[0] >= 0 && cyc + 1 > job_start[0]) begin
         fail($sformatf("testbench started sector %s late, at edge %0d instead of %0d", sec_name[job_sector[0]], cyc + 1, job_start[0]));
+      end
+      if (start && job_start[0] == -3 && cyc + 1 > drv_last_edge + job_idle[0] + 1) begin
+        fail($sformatf("testbench started beats of sector %s late, at edge %0d instead of %0d", sec_name[job_sector[0]], cyc + 1, drv_last_edge + job_idle[0] + 1));
       end
       if (start) begin
         drv_active = 1'b1;
         drv_sector = job_sector.pop_front();
         void'(job_start.pop_front());
+        drv_beat = job_from.pop_front();
         drv_limit = job_beats.pop_front();
         drv_gap = job_gap.pop_front();
-        drv_beat = 0;
+        void'(job_idle.pop_front());
       end
     end
     drive = drv_active && (drv_beat == 0 || drv_gap == 0 || random_range(0, 99) >= drv_gap);
@@ -659,6 +692,7 @@ module rsb_tb;
       ing_b <= sec_b[drv_sector][drv_beat];
       ing_timing <= sec_timing[drv_sector][drv_beat];
       drv_tag_sector <= drv_sector;
+      drv_last_edge = cyc + 1;
       drv_beat++;
       if (drv_beat >= drv_limit) drv_active = 1'b0;
     end else begin
@@ -730,6 +764,7 @@ module rsb_tb;
   logic [47:0] prev_det_data = '0;
   int   data_mismatches = 0;
   int   worst_align = -1;
+  bit   report_lands = 1'b0;              // print every landing with its align cycles
   int   worst_first_sample = -1;
   int   worst_iteration = -1;
 
@@ -928,12 +963,17 @@ module rsb_tb;
           if (land_pair !== 1'(p)) fail($sformatf("sector %s landed with land_pair %0d, expected %0d", sec_name[flight_sector[0]], land_pair, p));
           measured = e - flight_last[0];
           if (measured > worst_align) worst_align = measured;
+          if (report_lands) $display("core cycle %0d: %s landed in pair %0d, %0d cycles after its last beat", e, sec_name[flight_sector[0]], p, measured);
           pair_aligning[p]--;
           if (flight_number[0] == pair_latest[p]) begin
             pair_has_data[p] = 1'b1;
             pair_sector[p] = flight_sector[0];
           end
           land_edge = e;
+          // a hold of p accepted at the edge before the landing may go either way
+          for (int i = 0; i < rsp_op.size(); i++) begin
+            if (rsp_op[i] == OP_HOLD && rsp_pair[i] == p && rsp_accept[i] == e - 1) rsp_ambiguous[i] = 1'b1;
+          end
           void'(flight_sector.pop_front());
           void'(flight_pair.pop_front());
           void'(flight_last.pop_front());
@@ -1504,6 +1544,7 @@ module rsb_tb;
     command(OP_RELEASE, 0, 1'b0, "release of pos5");
     hold_and_redetect(1, "hold of zero");
     wait_iteration_end();
+    test_late_last_beat();
   endtask
 
   // TEST: PHASE WRAP
@@ -1575,6 +1616,7 @@ module rsb_tb;
     wait_iteration_end();
     command(OP_RELEASE, 1, 1'b0, "release of the new zone's sector");
     commit_order();
+    test_lag();
   endtask
 
   // COMMIT ORDER
@@ -1938,6 +1980,7 @@ module rsb_tb;
     command(OP_RELEASE, 0, 1'b0, "release after the ring reset");
     hold_and_redetect(1, "hold of pair 1 after the ring reset");
     wait_iteration_end();
+    ring_reset_window();
   endtask
 
   // TEST: BIST
@@ -2173,6 +2216,368 @@ module rsb_tb;
     hold_and_redetect(0, "hold of the taker in pair 0");
     command(OP_HOLD, 1, 1'b1, "hold of the idle pair 1 with pair 0 held");
     wait_iteration_end();
+    test_cut_short();
+  endtask
+
+  // CORE RESET BETWEEN CASES
+  // A core reset alone with ingest, commands and the detector idle. The model returns to its reset state on its own.
+  task automatic core_reset_pulse();
+    wait_ingest_idle();
+    wait_cycles(4);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    wait_cycles(8);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_cycles(20);
+  endtask
+
+  // STATUS pair fields [15:8] as the model has them
+  function automatic logic [7:0] model_pair_status();
+    logic [7:0] value;
+    for (int p = 0; p < 2; p++) begin
+      value[4 * p] = pair_filling[p];
+      value[4 * p + 1 +: 2] = pair_aligning[p] > 0 ? 2'd1 : pair_has_data[p] ? 2'd2 : 2'd0;
+      value[4 * p + 3] = pair_held[p];
+    end
+    return value;
+  endfunction
+
+  task automatic check_model_status(input string what);
+    logic [31:0] value;
+    logic [7:0] expected;
+    expected = model_pair_status();
+    ring_read(REG_STATUS, value);
+    if (model_pair_status() !== expected) begin
+      $display("core cycle %0d: %s: the pair states changed during the STATUS read, not compared", cyc, what);
+    end else if (value[15:8] !== expected) begin
+      fail($sformatf("%s: STATUS pair fields %02h, expected %02h", what, value[15:8], expected));
+    end
+  endtask
+
+  // The hold is presented in every cycle until one is accepted without error. The model judges each answer: a
+  // hold accepted before the edge of the landing is refused (at the edge before, the outcome is free), and one
+  // accepted at that edge or later sees the pair landed. Returns the accepting edge.
+  task automatic hold_until_accepted(input int pair, input int limit, input string what, output int accepted_edge);
+    int accepted [$];
+    int start;
+    bit done;
+    start = cyc;
+    done = 1'b0;
+    accepted_edge = -1;
+    command_drive(OP_HOLD, pair);
+    while (!done) begin
+      @(posedge core_clk);
+      if (cmd_valid === 1'b1 && cmd_ready === 1'b1) accepted.push_back(cyc);
+      foreach (accepted[i]) begin
+        if (rsp_error_at.exists(accepted[i]) && rsp_error_at[accepted[i]] == 1'b0 && accepted_edge < 0) accepted_edge = accepted[i];
+      end
+      if (accepted_edge >= 0) done = 1'b1;
+      if (cyc - start > limit) begin
+        fail($sformatf("%s: no hold of pair %0d accepted within %0d cycles", what, pair, limit));
+        done = 1'b1;
+      end
+    end
+    command_idle();
+    wait_cycles(4);
+  endtask
+
+  // TEST: SECTORS CUT SHORT CLOSE TOGETHER (part of test=abandon)
+  // After a core reset: one complete sector (pair 0), and right after its land_valid the pattern, F a one-beat
+  // sector, T a two-beat sector and _ an idle cycle, all at one beat a cycle. Ten idle cycles later a complete
+  // sector. Every abandoned sector never lands (the model allows land_valid only for a sector whose last beat was
+  // taken, with its pair, within 64 cycles), and the complete sector's record is the formula's.
+  task automatic cut_pattern(input string pattern, input int lead, input int junk);
+    int checked;
+    int idle;
+    int count;
+    bit started;
+    int pair;
+    core_reset_pulse();
+    checked = plain_sector({"after_", pattern}, 0);
+    queue_sector(lead, -1, 0);
+    wait_lands(land_count + 1);
+    idle = 0;
+    started = 1'b0;
+    for (int i = 0; i < pattern.len(); i++) begin
+      if (pattern[i] == "_") begin
+        idle++;
+      end else begin
+        count = pattern[i] == "T" ? 2 : 1;
+        if (!started) queue_beats(junk, -1, count);
+        else queue_after(junk, idle, 0, count);
+        started = 1'b1;
+        idle = 0;
+      end
+    end
+    queue_after(checked, 10, 0, BEATS);
+    while (!(alloc_sector == checked && alloc_edge >= 0 && in_sector)) @(posedge core_clk);
+    pair = alloc_pair;
+    wait_ingest_idle();
+    wait_lands(land_count + 1);
+    if (pair_sector[pair] != checked) begin
+      fail($sformatf("pattern %s: the complete sector after it did not land in pair %0d", pattern, pair));
+    end else begin
+      hold_and_redetect(pair, {"hold of the complete sector after pattern ", pattern});
+      wait_iteration_end();
+      command(OP_RELEASE, pair, 1'b0, {"release after pattern ", pattern});
+    end
+  endtask
+
+  // After a core reset two complete sectors (pairs 0 and 1), 65 idle cycles, then sectors of
+  // 2 beats (pair 0), 2 idle cycles, 3 beats (pair 1), 1 idle cycle and 29 beats (pair 0). The 29-beat sector is
+  // not complete, so it must not land, and STATUS shows pair 0 filling and aligning, pair 1 idle. Its other beats
+  // follow much later; then it lands within 64 cycles of its last beat with the formula's record.
+  task automatic cut_case_b(input int lead, input int junk);
+    int long_sector;
+    int lands;
+    core_reset_pulse();
+    long_sector = plain_sector("case_b_29", 0);
+    queue_sector(lead, -1, 0);
+    queue_sector(lead, -1, 0);
+    queue_after(junk, 65, 0, 2);
+    queue_after(junk, 2, 0, 3);
+    queue_after(long_sector, 1, 0, 29);
+    wait_ingest_idle();
+    lands = land_count;
+    if (alloc_sector != long_sector || alloc_pair != 0) fail("testbench: the 29-beat sector was not allocated to pair 0");
+    $display("case B: the 29-beat sector starts at edge %0d", alloc_edge);
+    wait_cycles(8000);
+    if (land_count != lands) fail("case B: a landing counted while the 29-beat sector is unfinished");
+    check_model_status("case B, 8,000 cycles after beat 29 of an unfinished sector in pair 0");
+    queue_job(long_sector, -1, 29, BEATS, 0, 0);
+    wait_ingest_idle();
+    wait_lands(lands + 1);
+    if (pair_sector[0] != long_sector) begin
+      fail("case B: the 29-beat sector, completed later, did not land in pair 0");
+    end else begin
+      hold_and_redetect(0, "hold of the 29-beat sector completed later");
+      wait_iteration_end();
+      command(OP_RELEASE, 0, 1'b0, "release of the 29-beat sector completed later");
+    end
+  endtask
+
+  task automatic test_cut_short();
+    int lead;
+    int junk;
+    lead = plain_sector("lead", 0);
+    junk = plain_sector("short", 0);
+    drv_junk = 1'b0;                        // an idle cycle is idle, or it would continue the sector before it
+    cut_pattern("FFF", lead, junk);
+    cut_case_b(lead, junk);
+    cut_pattern("F_FF", lead, junk);
+    cut_pattern("TFF", lead, junk);
+    cut_pattern("FF_FF", lead, junk);
+    cut_pattern("FF__FF", lead, junk);
+    cut_pattern("FFFF", lead, junk);
+  endtask
+
+  // TEST: NO LAND BEFORE THE LAST BEAT (part of test=offsets)
+  // After a core reset, OFFSET_STAGED = 63 and a commit. A sector of 9,212 beats (pair 0), 300 idle cycles and a
+  // new sector: the cut one never lands, pair 0 is idle and a hold of it is refused. Then complete sectors at
+  // d = 63 that pause after beat 9,200 = (36,864 - 63) / 4: no land_valid before the edge that takes beat 9,215,
+  // and a hold accepted at the edge of land_valid, or later, is accepted.
+  task automatic test_late_last_beat();
+    int cut;
+    int after;
+    int paused [2];
+    int pause_edge;
+    int last_edge;
+    int accepted;
+    int delay;
+    core_reset_pulse();
+    cut = plain_sector("cut_9212", 63);
+    after = plain_sector("after_cut_9212", 63);
+    for (int i = 0; i < 2; i++) paused[i] = plain_sector($sformatf("paused%0d", i), 63);
+    program_config(cut);
+
+    queue_beats(cut, -1, BEATS - 4);
+    queue_after(after, 300, 0, BEATS);
+    while (alloc_sector != after) @(posedge core_clk);
+    if (alloc_pair != 1) fail("testbench: the sector after the cut one was not allocated to pair 1");
+    command(OP_HOLD, 0, 1'b1, "hold of pair 0 after its 9,212-beat sector was abandoned");
+    check_model_status("pair 0 after its 9,212-beat sector was abandoned");
+    wait_ingest_idle();
+    wait_lands(land_count + 1);
+    command(OP_HOLD, 0, 1'b1, "hold of pair 0 after the next sector landed in pair 1");
+    hold_and_redetect(1, "hold of the sector after the cut one");
+    wait_iteration_end();
+    command(OP_RELEASE, 1, 1'b0, "release of the sector after the cut one");
+
+    // pair 0: a hold presented in every cycle from the pause on
+    queue_beats(paused[0], -1, 9201);
+    queue_after(paused[0], 300, 9201, BEATS);
+    while (!(drv_sector == paused[0] && !drv_active && drv_beat == 9201)) @(posedge core_clk);
+    pause_edge = drv_last_edge;
+    last_edge = pause_edge + 315;
+    hold_until_accepted(0, 2000, "hold of the paused sector", accepted);
+    if (accepted >= 0 && accepted <= last_edge) begin
+      fail($sformatf("hold of pair 0 accepted at edge %0d, before the paused sector's last beat was taken at edge %0d", accepted, last_edge));
+    end
+    delay = -1;
+    if (pair_sector[0] == paused[0] && land_edge > last_edge) delay = land_edge - last_edge;
+    command(OP_REDETECT, 0, 1'b0, "redetect of the paused sector");
+    wait_iteration_end();
+    command(OP_RELEASE, 0, 1'b0, "release of the paused sector");
+
+    // pair 1: a hold aimed at the edge at which the same pause put land_valid in pair 0
+    queue_beats(paused[1], -1, 9201);
+    queue_after(paused[1], 300, 9201, BEATS);
+    while (!(drv_sector == paused[1] && !drv_active && drv_beat == 9201)) @(posedge core_clk);
+    last_edge = drv_last_edge + 315;
+    if (delay > 0) begin
+      while (cyc < last_edge + delay - 1) @(posedge core_clk);
+      command_drive(OP_HOLD, 1);
+      command_wait_accept(accepted);
+      command_idle();
+      wait_cycles(4);
+      if (land_edge == accepted && pair_sector[1] == paused[1]) begin
+        if (!pair_held[1]) fail($sformatf("hold of pair 1 accepted at edge %0d, the edge of its land_valid, was refused", accepted));
+        else $display("core cycle %0d: hold of pair 1 accepted at edge %0d, the edge of its land_valid, %0d cycles after the last beat", cyc, accepted, delay);
+      end else begin
+        $display("core cycle %0d: note: the hold meant for the edge of land_valid was accepted at edge %0d, land_valid at edge %0d", cyc, accepted, land_edge);
+      end
+    end
+    wait_ingest_idle();
+    wait_lands(land_count + (flight_sector.size() > 0 ? 1 : 0));
+    if (!pair_held[1]) hold_until_accepted(1, 200, "hold of the second paused sector", accepted);
+    command(OP_RELEASE, 1, 1'b0, "release of the second paused sector");
+  endtask
+
+  // TEST: REALIGN KEEPS UP WITH COMMITS AND ZONE CHANGES (part of test=zone)
+  // stages the offset and coefficients of sector s; coefficient writes retry while a load is pending
+  task automatic stage_config(input int s);
+    for (int m = 0; m < 4 * taps; m++) begin
+      if (staged_word[m] != coeff_word(s, m)) begin
+        ring_write(REG_COEFF_STAGED + 8'(m), coeff_word(s, m));
+        staged_word[m] = coeff_word(s, m);
+      end
+    end
+    if (staged_offset != sec_offset[s]) begin
+      ring_write(REG_OFFSET_STAGED, offset_word(sec_offset[s]));
+      staged_offset = sec_offset[s];
+    end
+  endtask
+
+  // About 2,000 cycles into sector now, a commit of the set of sector next, which follows it with no gap.
+  task automatic commit_during(input int now, input int next);
+    wait_beat(now, 100);
+    stage_config(next);
+    wait_beat(now, 2000);
+    ring_write(REG_COMMAND, COMMAND_COMMIT);
+    committed_offset = staged_offset;
+    for (int m = 0; m < 4 * taps; m++) committed_word[m] = staged_word[m];
+    if (!(drv_active && drv_sector == now)) fail($sformatf("testbench timing: the commit meant for %s was not done within %s", sec_name[next], sec_name[now]));
+  endtask
+
+  // After a core reset, one sector in pair 0, held and read again and again. Then sectors back to back into pair 1,
+  // with a commit about 2,000 cycles into each: first of the same set at d = 0, then zone changes to d = -64, 0,
+  // +63, -64 and -17 with new coefficients, then no more commits. Every sector must land within 64 cycles of its
+  // last beat (the model's deadline). The last one is then held and read, and three sectors with zone changes go
+  // to pair 0 while pair 1 is held.
+  localparam int LAG_SECTORS = 12;
+
+  task automatic test_lag();
+    int first;
+    int s [LAG_SECTORS];
+    int t [3];
+    int offsets [LAG_SECTORS] = '{0, 0, 0, 0, 0, -64, 0, 63, -64, -17, -17, -17};
+    bit fresh [LAG_SECTORS] = '{0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 0, 0};
+    int lands;
+    core_reset_pulse();
+    report_lands = 1'b1;
+    first = plain_sector("lag_pair0", 0);
+    for (int k = 0; k < LAG_SECTORS; k++) begin
+      s[k] = new_sector($sformatf("lag%0d", k));
+      sec_offset[s[k]] = offsets[k];
+      if (k == 0) default_coeff(s[k]);
+      else if (fresh[k]) random_coeff(s[k]);
+      else for (int i = 0; i < COEFFS; i++) sec_coeff[s[k]][i] = sec_coeff[s[k - 1]][i];
+      fill_samples(s[k], 1);
+      make_expect(s[k]);
+    end
+    queue_sector(first, -1, 0);
+    wait_lands(land_count + 1);
+    hold_and_redetect(0, "hold of pair 0 before the back-to-back sectors");
+    redetect_loop_on = 1'b1;
+    fork
+      redetect_loop();
+    join_none
+    lands = land_count;
+    for (int k = 0; k < LAG_SECTORS; k++) queue_sector(s[k], -1, 0);
+    for (int k = 0; k < 9; k++) commit_during(s[k], s[k + 1]);
+    wait_ingest_idle();
+    wait_lands(lands + LAG_SECTORS);
+    redetect_loop_stop();
+    wait_iteration_end();
+    command(OP_RELEASE, 0, 1'b0, "release of pair 0 after the back-to-back sectors");
+    hold_and_redetect(1, "hold of the last back-to-back sector");
+
+    // zone changes into pair 0 while pair 1 is held and read
+    t[0] = sector_like(s[LAG_SECTORS - 1], "lag_t0");
+    t[1] = plain_sector("lag_t1", -64);
+    t[2] = plain_sector("lag_t2", 63);
+    random_coeff(t[2]);
+    make_expect(t[2]);
+    redetect_loop_on = 1'b1;
+    fork
+      redetect_loop();
+    join_none
+    lands = land_count;
+    for (int k = 0; k < 3; k++) queue_sector(t[k], -1, 0);
+    commit_during(t[0], t[1]);
+    commit_during(t[1], t[2]);
+    wait_ingest_idle();
+    wait_lands(lands + 3);
+    redetect_loop_stop();
+    wait_iteration_end();
+    command(OP_RELEASE, 1, 1'b0, "release of pair 1 after the zone changes");
+    hold_and_redetect(0, "hold of the last sector of the zone changes");
+    wait_iteration_end();
+    command(OP_RELEASE, 0, 1'b0, "release of the last sector of the zone changes");
+  endtask
+
+  // TEST: THE WINDOW OF A RING RESET (part of test=reset_ring)
+  // A frame for another node in every ring cycle and ring_rst_n sampled low at three edges, r to s = r + 2. The
+  // frame sampled at r + 2 goes out at r + 3, ring_out_valid is low at r + 4 to s + 4 (the frames sampled at r + 3
+  // to s + 3 are dropped), and the frame sampled at s + 4 goes out at s + 5.
+  task automatic ring_reset_window();
+    int r;
+    int s;
+    int e;
+    wait_ring(20);
+    for (int i = 0; i < 24; i++) ring_send(1'b1, foreign_frame(), 0);
+    wait_ring(6);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    @(posedge ring_clk);
+    r = rcyc;
+    @(negedge ring_clk);
+    @(negedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    s = r + 2;
+    wait_ring(12);
+    if (ring_rst_at[r % 16] !== 1'b0 || ring_rst_at[s % 16] !== 1'b0 || ring_rst_at[(s + 1) % 16] !== 1'b1 || ring_rst_at[(r - 1) % 16] !== 1'b1) begin
+      fail($sformatf("testbench: ring_rst_n was not sampled low at exactly edges %0d to %0d", r, s));
+    end
+    for (int k = r + 2; k <= s + 4; k++) begin
+      if (ring_log_in_valid[k % RING_LOG] !== 1'b1) fail($sformatf("testbench: no frame sampled at ring edge %0d of the ring reset", k));
+    end
+    e = r + 3;
+    if (ring_log_out_valid[e % RING_LOG] !== 1'b1 || ring_log_out_frame[e % RING_LOG] !== ring_log_in_frame[(r + 2) % RING_LOG]) begin
+      fail($sformatf("ring reset from edge %0d to %0d: the frame %012h sampled at r + 2 did not go out at r + 3 (out valid %0b frame %012h)",
+                     r, s, ring_log_in_frame[(r + 2) % RING_LOG], ring_log_out_valid[e % RING_LOG], ring_log_out_frame[e % RING_LOG]));
+    end
+    for (e = r + 4; e <= s + 4; e++) begin
+      if (ring_log_out_valid[e % RING_LOG] !== 1'b0) fail($sformatf("ring reset from edge %0d to %0d: ring_out_valid high at r + %0d", r, s, e - r));
+    end
+    e = s + 5;
+    if (ring_log_out_valid[e % RING_LOG] !== 1'b1 || ring_log_out_frame[e % RING_LOG] !== ring_log_in_frame[(s + 4) % RING_LOG]) begin
+      fail($sformatf("ring reset from edge %0d to %0d: the frame %012h sampled at s + 4 did not go out at s + 5 (out valid %0b frame %012h)",
+                     r, s, ring_log_in_frame[(s + 4) % RING_LOG], ring_log_out_valid[e % RING_LOG], ring_log_out_frame[e % RING_LOG]));
+    end
+    wait_ring(20);
   endtask
 
   // RUN
@@ -2183,9 +2588,12 @@ module rsb_tb;
     case (test_name)
       "workload": limit_us = 150;
       "commands": limit_us = 250;
+      "offsets": limit_us = 250;
+      "zone": limit_us = 450;
       "bist": limit_us = 200;
       "ring": limit_us = 60;
       "parity": limit_us = 250;
+      "abandon": limit_us = 550;
       default: limit_us = 160;
     endcase
     #(limit_us * 1000.0);
@@ -2201,6 +2609,7 @@ module rsb_tb;
     void'($value$plusargs("trace_to=%d", trace_to));
     void'($value$plusargs("ring_trace_from=%d", ring_trace_from));
     void'($value$plusargs("ring_trace_to=%d", ring_trace_to));
+    void'($value$plusargs("max_errors=%d", max_errors));
     if ($test$plusargs("synthetic_cases")) synthetic_cases = 1'b1;
     random_state = 32'h9e37_79b9 ^ 32'(seed * 7919);
     for (int i = 0; i < 16; i++) begin
@@ -2255,6 +2664,8 @@ module rsb_tb;
       check_register(REG_PARITY_ADDR + 8'(path), 32'h0, $sformatf("PARITY_ADDR_%0d at the end of the run", path));
     end
     if (rsp_due.size() > 0) fail("a command response is still owed at the end");
+    // the workload prints its own; every other run that landed a sector gives its worst for the figure's range
+    if (test_name != "workload" && worst_align >= 0) $display("FIGURE align_cycles %0d", worst_align);
     finish_run();
   end
 
