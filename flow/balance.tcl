@@ -191,15 +191,60 @@ for {set round 0} {$round < 6} {incr round} {
 
 # LEAF PADS
 # A leaf whose mean lies below the target by three quarters of a pad delay or more gets a BUFx4 ahead of its
-# driver's clock input, so the driver still drives the leaf.
+# driver's clock input, so the driver still drives the leaf. A tree buffer's leaf can also carry gate copies, whose
+# own leaves the pad delays as well, so the test takes the latest leaf below the driver, not the leaf alone. A pad
+# judged on the leaf alone put 17.5 ps ahead of 11 gate copies at 334 ps and set the insertion at 350 ps. Within a
+# round, a leaf above or below one padded in that round waits for the next.
+proc nets_above {net} {
+  set above {}
+  for {set step 0} {$step < 16} {incr step} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [regexp {_region_\d+$} [$driver getName]]} {
+      break
+    }
+    set input [input_of $driver]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+    lappend above $net
+  }
+  return $above
+}
+
+proc latest_below {means} {
+  set latest $means
+  dict for {net mean} $means {
+    foreach above [nets_above $net] {
+      if {![dict exists $latest $above] || [dict get $latest $above] < $mean} {
+        dict set latest $above $mean
+      }
+    }
+  }
+  return $latest
+}
+
 set leaf_pad 14.0
 set leaf_pads 0
 for {set round 0} {$round < 6} {incr round} {
   global_route -start_incremental
   estimate_parasitics -placement
   set padded 0
+  set below [latest_below $means]
+  set padded_nets [dict create]
+  set above_padded [dict create]
   dict for {net mean} $means {
-    if {$target - $mean < 0.75 * $leaf_pad} {
+    if {$target - [dict get $below $net] < 0.75 * $leaf_pad || [dict exists $above_padded $net]} {
+      continue
+    }
+    set above [nets_above $net]
+    set waits 0
+    foreach other $above {
+      if {[dict exists $padded_nets $other]} {
+        set waits 1
+      }
+    }
+    if {$waits} {
       continue
     }
     set driver [driver_of $net]
@@ -210,6 +255,10 @@ for {set round 0} {$round < 6} {incr round} {
     insert_buffer -load_pins [get_pins "[$driver getName]/[[$input getMTerm] getName]"] -buffer_cell BUFx4_ASAP7_75t_SL \
       -buffer_name leaf_pad_$leaf_pads -net_name leaf_pad_net_$leaf_pads \
       -location [lmap value [$driver getLocation] {expr {$value / double($dbu)}}]
+    dict set padded_nets $net 1
+    foreach other $above {
+      dict set above_padded $other 1
+    }
     incr leaf_pads
     incr padded
   }
