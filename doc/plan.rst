@@ -476,13 +476,16 @@ write to a later read of the same word              1        write in the macro 
 command response                                    3        port register, decision, response register
 first sample after redetect (limit 7)               3        head held in the detector port's output buffer
 realign datapath                                    about 8  select, multiply, two adder stages, round, parity
-last ingest beat to land_valid (limit 64)           10-30    below
+last ingest beat to land_valid (limit 64)           15-46    below
 ==================================================  =======  ====================================================
 
-At the last beat realign trails ingest by a few words. At d = -64 the last 64 positions get no sample (ten whole
-words and part of another) and are finished after the last beat, about 15 words at one a cycle, plus the read latency (4), the
-datapath (8), the write (2) and the land pulse (1), about 30 cycles. At d = +63 the timing stall of the last block
-drains by about beat 9,213. The testbench reports the worst case as align_cycles.
+Realign writes a sector's last word only after the edge that takes its last beat. With the record already
+written, as at d of 4 or more, the land follows that edge by the last word's read (4), the datapath (8), the write
+(2) and the land pulse (1), 15 cycles. At d = -64 the last 64 positions get no sample and are finished after the
+last beat, about 15 words more. A commit while ingest fills the same pair leaves realign behind by the coefficient
+load at the start of the new generation, and realign makes that up at 11/12 of a word a cycle within the sector.
+The testbench reports each run's worst case as align_cycles. Over all bench runs, with zone changes while the
+other pair is held among them, the worst is 46 cycles (test=zone), and the workload gives 32 (run realign_mend).
 
 Budgets
 =======
