@@ -10,7 +10,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 scan-chains: $(STAMPS)/stitch $(STAMPS)/scan-groups
 cts: $(STAMPS)/cts $(STAMPS)/clock-cts
 grt: $(STAMPS)/grt
-route: $(STAMPS)/route
+route: $(STAMPS)/route-clean
 eco: $(STAMPS)/eco
 final: $(STAMPS)/final $(STAMPS)/gds
 
@@ -58,6 +58,9 @@ $(STAMPS)/grt: $(STAMPS)/cts flow/grt.tcl $(BACKEND_SETUP) $(MODE_SDC) FORCE | $
 
 $(STAMPS)/route: $(STAMPS)/grt flow/route.tcl $(BACKEND_SETUP) FORCE | $(BUILD)/logs
 	$(call openroad_stage,flow/route.tcl,$(BUILD)/5_grt.odb,$(BUILD)/5_route.odb,5_route)
+
+$(STAMPS)/route-clean: $(STAMPS)/route flow/route_clean.tcl flow/eco_attempt.tcl flow/eco_guides.tcl $(BACKEND_SETUP) FORCE | $(BUILD)/logs
+	$(call openroad_stage,flow/route_clean.tcl,$(BUILD)/5_route.odb,$(BUILD)/5_route_clean.odb,5_route_clean)
 
 include flow/eco.mk
 

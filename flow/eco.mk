@@ -84,8 +84,8 @@ $(STAMPS)/eco-$(1): $(STAMPS)/eco-check-$(1) $(ECO_INPUTS) FORCE | $(BUILD)/logs
 	  $$(call seal); }
 endef
 
-$(eval $(call eco_check,1,$(STAMPS)/route,$(BUILD)/5_route.odb))
-$(eval $(call eco_round,1,$(BUILD)/5_route.odb))
+$(eval $(call eco_check,1,$(STAMPS)/route-clean,$(BUILD)/5_route_clean.odb))
+$(eval $(call eco_round,1,$(BUILD)/5_route_clean.odb))
 $(eval $(call eco_check,2,$(STAMPS)/eco-1,$(BUILD)/5_eco_1.odb))
 $(eval $(call eco_round,2,$(BUILD)/5_eco_1.odb))
 $(eval $(call eco_check,3,$(STAMPS)/eco-2,$(BUILD)/5_eco_2.odb))
