@@ -153,14 +153,14 @@ TR13  high      On the fourth tree the ECO routing step   flow/eco_guides.tcl gl
                 cluster on M1 to M3. A later reroute in
                 the same session kept the same 43
                 markers.
-TR14  high      The workload's worst static drop stood    Region pads are BUFx4 ahead of the      sign-off ir, run release_1_1
+TR14  high      The workload's worst static drop stood    Region pads are BUFx4 ahead of the      sign-off ir, run clean_fourth
                 in the mux cluster: 40 BUFx24 region      region driver's input, and the drivers
                 pads beside about 30 BUFx24 region        stand on every fourth row. An estimate
                 drivers drew about 1.5 mW in 12 x 4 um    on the final database moved the
                 (VDD 2.45% against 2.4% in sign-off ir,   cluster from 14.7 to 8.9 mV.
                 run clock_fourth).
 TR15  high      One clock-gate copy drove 16 flops over   A copy takes at most 12 flops, not 20.  sign-off clocks, run
-                23 um and gave 71.1 ps of clock slew at                                           release_1_1
+                23 um and gave 71.1 ps of clock slew at                                           clean_fourth
                 TT at 6 pins (limit 60, sign-off clocks,
                 run clock_fourth); every other copy
                 drove at most 13 flops and stayed at or
@@ -169,7 +169,7 @@ TR16  medium    The shift simulation drove each chain's   The first bit settles 
                 first bit in the same time step as group  the first edge.                         and 7 on run clock_fourth's
                 0's first edge, so a chain of the                                                 final netlist (0 mismatches;
                 longest length lost its first bit in its                                          the broken protocol still
-                last flop (group 0's 397-flop chains of                                           fails), run release_1_1
+                last flop (group 0's 397-flop chains of                                           fails), run clean_fourth
                 the fourth tree: 1 to 5 mismatches by
                 seed).
 CR1   high      Twice the width (0.064 um) is in neither  The trunk rule is twice the spacing     run clock_fourth (sign-off drc)

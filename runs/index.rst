@@ -21,6 +21,7 @@ route_sixth            2d38d63      routed          6           +5.0 / 0 (SS, es
 release_second          2d38d63      routed, GDS     6           +5.4 / 0 (SS)        = func             +3.5 (FF)   0           0 (router)       not counted
 release_1_0            2d38d63      routed, GDS     6           +5.4 / 0 (SS)        +9.4 / 0           +2.5 (FF)   0           0 (sign-off)     8,818
 clock_fourth           2d38d63      ECO check 2     6           +12.6 / 0 (SS)       +12.6 / 0          +0.0 (FF)   0           0 (sign-off)     8,786
+clean_fourth           2d38d63      routed, GDS     6           +14.9 / 0 (SS)       +14.9 / 0          +1.7 (FF)   0           0 (sign-off)     8,843
 =====================  ===========  ==============  ==========  ===================  =================  ==========  ==========  ===============  ================
 
 Routed rows give sign-off's slack after the ECO stage where a whole sign-off run exists (route_third), else the
@@ -38,3 +39,7 @@ clock_fourth (runs/clock_fourth.rst) is the fourth clock design; its slack is si
 round (before it: -51.2 / -98.6 func, -6.8 / -30.0 bist, -60.2 hold at capture FF), its cell area scripts/cell_shares.tcl's
 on that check's database; its first ECO routing step had stopped on a router exception, and the fixed step routed
 round 1 by a local reroute.
+clean_fourth (runs/clean_fourth.rst, a clean checkout of commit 35edb28 with the flow scripts of b3bd954) reads
+SIGNOFF PASS with every own check passing; its slack is sign-off's and its cell area scripts/cell_shares.tcl's.
+realign_mend (runs/realign_mend.rst) records the RTL mends of commits 8757984, 3b6a4da and 6ad7700, the bench that
+tests them and the first layout of the mended RTL.

@@ -1,5 +1,5 @@
 Run realign_mend: the realign, slot manager and ring node mends, and the first layout of the mended RTL
-=====================================================================================================
+=======================================================================================================
 
 Four faults were seen at the ports of the RTL of commit 2d38d63, each against a rule of the RSB interface:
 
@@ -19,7 +19,7 @@ The mends are in commits 8757984 (realign and ingest: the abandon applies to the
 3-bit sequence numbers, a sector_end mark from ingest before the last word is written, and a read and write select
 that may take the word after the oldest one first), 3b6a4da (an abandoning first beat takes the abandoned
 sector's queue entry) and 6ad7700 (the ring output register cleared on the unit's registered reset). The RSB
-specification, section Realignment, describes the result. The unit's reset window of every other unit was
+specification, section Realignment, describes the result. The reset window of every other unit was
 compared with the tables of the RSB interface, section Resets, by a simulation of the whole block and by reading
 the RTL, and no other mismatch was found.
 
@@ -51,7 +51,11 @@ other eight runs    pass                                              pass, work
 
 The 35edb28 column is the bench of 7d07e7b on the unmended RTL (four runs stop at their first failure). The
 7d07e7b column is `signoff run signoff/rsb.toml --only lock,design,bench,mutants,coverage` on that commit: lock,
-design, bench (16 of 16 items, 12.97 s of simulation against 9.45 s before the new tests) and coverage pass.
+design, bench (16 of 16 items, 12.97 s of simulation against 9.45 s before the new tests), coverage and mutants
+pass. Coverage reads 99.9% of lines (1,518 of 1,520) and 99.8% of branches (562 of 563); the step of realign's
+switch count as a queued sector moves up after its fill has switched (rtl/rsb_realign.sv, SECTOR QUEUE) is not
+reached. Mutants: 29 of 30 caught and 20 of 20 in control logic; the survivor is mutant 11 at group 0's clock mux,
+as before. The bench figures are bench_align_cycles 32 (workload) and bench_max_align_cycles 46 (test=zone).
 
 Not tested at the ports: some 500 sectors back to back (the 64-cycle bound checked on every sector of test=zone
 rules out the growing lag that led there), a response put out exactly at r + 2 (the busy case, nack retry at

@@ -17,7 +17,22 @@
   sessions; markers left after the first route get the local reroute too, and the whole block is routed again only
   when that fails as well; each attempt runs in a session of its own, since the detailed router carried 43 markers
   from one run to the next within a session (review row TR13, run clock_fourth).
-- No release run of these scripts yet.
+- Clean-checkout `make signoff` of commit 35edb28 (run clean_fourth): SIGNOFF PASS with 28 checks and every own
+  check passing, 326.1 / 48.1 ps of insertion and skew at SS and 227.4 / 31.7 ps at FF, after the fixes of commit
+  b3bd954 (region pads as BUFx4 ahead of the region drivers, drivers on every fourth row, gate copies of at most 12
+  flops, shift testbench settling the first bit). Not marked as a release, since its RTL has the faults below.
+- RTL mends (run realign_mend): realign keeps an abandon across a queue move and matches sectors to ingest's fill by
+  3-bit sequence numbers; an abandoning first beat takes the abandoned sector's entry in the slot manager's queue;
+  realign writes a sector's last word only after ingest has taken its last beat; realign's reads and writes may take
+  the word after the oldest first, so it catches up behind ingest in the same pair (worst land 46 cycles after the
+  last beat in the bench, against 716 and rising before); the ring output register clears on the unit's registered
+  reset, so a ring reset drops frames from r + 3 as specified. The bench has a test for each.
+- Flow: placement routes clocks on M5 to M7; the balance judges a leaf pad on the latest leaf below its driver
+  (tree stage of the mended RTL 337.2 ps at SS instead of 350.3 ps); a stage after the detailed route reroutes the
+  nets around any marker left.
+- Interface and integration notes: cmd_ready's low cycles, det_valid through an iteration, the ring response bound,
+  nack data bits, parity counting, exact BIST cycles and accesses, port clocks per mode and the power-up reset order.
+- The layout of the mended RTL is not signed off yet.
 
 ## 1.0 (commit d7b18d6)
 
