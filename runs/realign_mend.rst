@@ -107,3 +107,30 @@ SS macro clock pins         299.2 to 319.7 ps                    297.8 to 319.2 
 
 Both reports also count 151 ring_clk sinks without a core_clk arrival, as in run clock_fourth. The figures are
 before routing; the routed database of the fourth tree read about 6 ps later in run clock_fourth.
+
+Second build
+------------
+
+The second build (flow scripts of commit 44fbf8a, `make NUM_CORES=8 -k signoff SIGNOFF_FLAGS=--record` in the
+development build folder) routed with one M2 spacing marker at pin rdata[27] of pair 0's timing macro, as the first
+build had. The new stage after the route rerouted the 126 nets within 3 um of it in a session of its own and left
+no marker (route markers: build/flow/5_route_clean.odb written with no marker). ECO check 1 then read:
+
+::
+
+    PASS  lvs          7 of 7 items passed, 284 s
+    PASS  parasitics   3 of 3 items passed, 1903 s
+    FAIL  slack        66 of 72 items passed, 1904 s
+            fail hold/func/FF: -0.000895 ns (at least 0), ring_in_frame[2] to u_ring_node.ring_out_frame[2]$_SDFF_PP0_/D; 2 of 20082 endpoints miss
+            fail hold/bist/FF: -0.000895 ns (at least 0), ring_in_frame[2] to u_ring_node.ring_out_frame[2]$_SDFF_PP0_/D; 2 of 19811 endpoints miss
+            fail hold/shift/FF: -0.000537 ns (at least 0), u_bank_s1_b0.wdata_q[33]$_SDFF_PP0_/QN to u_bank_s1_b0.g_sample.u_sram.u_macro/wd_in[33]; 2 of 20112 endpoints miss
+            fail hold/capture/SS: -0.078163 ns (at least 0), scan_en to u_realign.u_filter.s6_group[3][29]$_DFF_P_/SE; 214 of 30170 endpoints miss
+            fail hold/capture/TT: -0.081077 ns (at least 0), scan_en to u_realign.u_filter.s6_group[3][29]$_DFF_P_/SE; 383 of 30170 endpoints miss
+            fail hold/capture/FF: -0.083672 ns (at least 0), scan_en to u_realign.u_filter.s6_group[3][29]$_DFF_P_/SE; 818 of 30170 endpoints miss
+    PASS  routing      6 of 6 items passed, 2210 s
+
+Every setup item passes. The hold misses are of the kinds that ECO round 1 mends, but the capture misses at the
+scan_en leaves are wider than in run clean_fourth (818 endpoints and -83.7 ps at FF, against 13 and -54.2 ps), and
+the cause is not looked into yet. ECO round 1 was running when this record was written; the ECO, the whole sign-off
+and the own checks of this build have not run, so no slack, IR, clock slew, port skew, cell share or final insertion
+figure of the mended RTL's layout exists yet.

@@ -32,8 +32,9 @@ before its last beat, and a ring reset dropped the frame sampled at r + 2. The t
 which fails on the old RTL and passes on the new; bench, coverage and mutants pass on commit 7d07e7b. The layout of
 the mended RTL is **not yet signed off**. Its tree stage reads 337.2 / 43.1 ps at SS after a change to the balance
 (commit 5f2a486, leaf pads judged on the latest leaf below their driver), and its first route left one marker, which
-a new stage after the route mends (commit 44fbf8a). At the end of this record its build had reached the first ECO
-check (runs/realign_mend.rst).
+a new stage after the route mends (commit 44fbf8a). Its first ECO check passes routing, lvs, parasitics and every
+setup item, and misses hold at FF in func, bist and shift by at most 0.9 ps and capture hold at the scan_en leaves
+by up to 83.7 ps at 818 endpoints (runs/realign_mend.rst). ECO round 1 was running when this was written.
 
 **RTL freeze** was declared at commit 2d38d63 (runs/rtl_freeze.rst): 57,336 cells and 49,049.7 um2 after synthesis
 as ORFS's Yosys report counts them, and the outline from 53% utilization at an aspect ratio of 1.5: core
@@ -92,8 +93,10 @@ Closed:
   item of sign-off, IR drop in both workloads. signoff/pending is empty.
 
 Open:
-- The layout of the mended RTL (main) is not signed off: its build from synthesis had reached the first ECO check
-  at the end of this record, so every layout figure above belongs to the RTL before the mends. No release 1.1 is
+- The layout of the mended RTL (main) is not signed off: its build from synthesis passed its first ECO check on
+  routing, lvs, parasitics and setup and missed hold (capture at the scan_en leaves up to 83.7 ps at 818 endpoints,
+  a wider miss than in run clean_fourth, not yet looked into), so every layout figure above belongs to the RTL
+  before the mends. No release 1.1 is
   marked; it waits for a clean-checkout `make signoff` of the mended RTL.
 - The design's own clock targets of 320 ps insertion and 60 ps skew: run clean_fourth reads 326.1 ps at SS.
 - The IR drop of run clean_fourth, 2.08% on VDD, stands nearer its 2.4% limit than the 1.70% that the estimate
