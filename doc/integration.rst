@@ -78,19 +78,18 @@ arrival at their registers, so the front end and the detector balance their own 
 scan ports are timed against the clock pin.
 
 The target is at most 350 ps of core_clk insertion delay and 80 ps of skew. The figures below are those of run
-clean_fourth (runs/clean_fourth.rst; RTL of commit 2d38d63, flow scripts of commit b3bd954) on its final
+mended_signoff (runs/mended_signoff.rst; RTL of commit 6ad7700, flow scripts of commit 44fbf8a) on its final
 extraction: min and max over every core_clk sink (flops and macro clock pins) from scripts/clock_report.tcl, and the
 mean over the 178 core port registers from the sign-off command's clocks check. TT has no own-check figure, since
-the report runs at SS and FF only. The layout of the current RTL is not yet signed off, and its figures will replace
-these.
+the report runs at SS and FF only.
 
 ======  ===================  =================  =================  ==================  ==============================
 corner  mean at port         min (ps)           max (ps)           skew (ps)           run
         registers (ps)
 ======  ===================  =================  =================  ==================  ==============================
-SS      280.0                278.0              326.1              48.1                clean_fourth
-TT      223.4                not measured       not measured       not measured        clean_fourth (mean)
-FF      194.3                195.8              227.4              31.7                clean_fourth
+SS      285.5                275.9              331.9              56.0                mended_signoff
+TT      228.2                not measured       not measured       not measured        mended_signoff (mean)
+FF      198.6                197.7              228.7              31.1                mended_signoff
 ======  ===================  =================  =================  ==================  ==============================
 
 By group, with the part from the core_clk pin to the group mux output (root to mux) and the rest (mux to leaf),
@@ -99,18 +98,17 @@ min / mean / max in ps (mux to leaf as mean only):
 ======  ===========  =======================  ===========  ===========
 corner  group        insertion                root to mux  mux to leaf
 ======  ===========  =======================  ===========  ===========
-SS      core_clk_g0  278.0 / 299.8 / 323.9    112.2        187.6
-SS      core_clk_g1  290.7 / 306.4 / 326.1    112.0        194.4
-SS      core_clk_g2  278.5 / 301.7 / 323.3    112.4        189.3
-FF      core_clk_g0  195.8 / 207.8 / 227.4    79.8         128.0
-FF      core_clk_g1  197.4 / 211.4 / 226.3    79.7         131.7
-FF      core_clk_g2  198.0 / 208.2 / 221.3    79.8         128.3
+SS      core_clk_g0  275.9 / 307.9 / 330.9    115.4        192.5
+SS      core_clk_g1  283.1 / 309.7 / 331.9    115.6        194.1
+SS      core_clk_g2  281.8 / 307.5 / 327.8    115.6        191.8
+FF      core_clk_g0  197.7 / 213.8 / 226.6    83.1         130.7
+FF      core_clk_g1  199.0 / 214.3 / 228.7    83.2         131.1
+FF      core_clk_g2  199.8 / 213.1 / 228.5    83.2         129.9
 ======  ===========  =======================  ===========  ===========
 
-The port registers lie within 16.5 ps of their mean at SS, 13.4 ps at TT and 12.2 ps at FF (limit 50 ps). The
-sign-off command's arrivals come out some 8 ps below those of scripts/clock_report.tcl at SS (its port mean lies
-near the report's earliest sink); the reason was not looked into, and the front end should take the sign-off
-command's means.
+The port registers lie within 19.5 ps of their mean at SS, 13.6 ps at TT and 10.3 ps at FF (limit 50 ps). In run
+clean_fourth the sign-off command's arrivals came out some 8 ps below those of scripts/clock_report.tcl at SS. This
+run was not compared, the reason was not looked into, and the front end should take the sign-off command's means.
 
 Power and IR drop
 =================
@@ -120,20 +118,19 @@ All figures are at SS, 0.63 V, 100 C. The macro figures are estimates (see below
 ================================  ==========================================  ====================  =================
 case                              figure                                      run                   limit
 ================================  ==========================================  ====================  =================
-workload power                    90.89 mW                                    clean_fourth
-shift power, random chain data    21.77 mW, no SRAM access                    clean_fourth
-leakage (in the workload figure)  2.76 mW                                     clean_fourth
-workload IR drop                  VDD 2.08% (13.1 mV), VSS 1.74% (11.0 mV)    clean_fourth          2.4%
-shift IR drop at 1.25 x power     VDD 0.79%, VSS 0.77%                        clean_fourth          3%
-shift IR drop at its own power    VDD 0.63% (3.99 mV), VSS 0.61% (3.87 mV)    clean_fourth
+workload power                    91.71 mW                                    mended_signoff
+shift power, random chain data    21.34 mW, no SRAM access                    mended_signoff
+leakage (in the workload figure)  2.83 mW                                     mended_signoff
+workload IR drop                  VDD 1.98% (12.5 mV), VSS 1.85% (11.7 mV)    mended_signoff        2.4%
+shift IR drop at 1.25 x power     VDD 0.76%, VSS 0.74%                        mended_signoff        3%
+shift IR drop at its own power    VDD 0.61% (3.85 mV), VSS 0.59% (3.75 mV)    mended_signoff
 ================================  ==========================================  ====================  =================
 
 The drop limit is 3% per rail at 1.25 times the larger of the workload and shift power, which is 2.4% at the
-workload's own power. It is the block's share, and the drop of the SoC grid above the M9 straps adds to it. The workload's
-worst VDD drop lies at a leaf pad at the mouth of the pin channel between reader B's banks 1 and 2 of pair 0
-(127.9, 88.8 um), and the worst VSS drop in the clock mux cluster (199.4, 43.7 um). BIST is not an IR case of the
-targets. It accesses all 14 macros every cycle, about 38 mW in the macros alone, so its drop is larger than the
-workload's.
+workload's own power. It is the block's share, and the drop of the SoC grid above the M9 straps adds to it. The
+workload's worst drop, on both rails, lies at a region driver in the clock mux cluster (199.4, 44.6 um). BIST is
+not an IR case of the targets. It accesses all 14 macros every cycle, about 38 mW in the macros alone, so its
+drop is larger than the workload's.
 
 Estimates
 =========
@@ -149,7 +146,5 @@ Estimates
 Open items
 ==========
 
-- The layout of the current RTL, with the realign, slot manager and ring node mends of run realign_mend, has no
-  sign-off run yet; the clock, power and IR figures above are those of run clean_fourth on the RTL before them.
 - The bump array: the locked bump sources have 8 columns and 40 bumps, and the pads of the column at x = 375 um
   reach 3.6 um past the east die edge. The SoC bump plan and the block must agree on that column.

@@ -22,6 +22,7 @@ release_second          2d38d63      routed, GDS     6           +5.4 / 0 (SS)  
 release_1_0            2d38d63      routed, GDS     6           +5.4 / 0 (SS)        +9.4 / 0           +2.5 (FF)   0           0 (sign-off)     8,818
 clock_fourth           2d38d63      ECO check 2     6           +12.6 / 0 (SS)       +12.6 / 0          +0.0 (FF)   0           0 (sign-off)     8,786
 clean_fourth           2d38d63      routed, GDS     6           +14.9 / 0 (SS)       +14.9 / 0          +1.7 (FF)   0           0 (sign-off)     8,843
+mended_signoff         6ad7700      routed, GDS     6           +17.9 / 0 (SS)       +17.9 / 0          +0.5 (FF)   0           0 (sign-off)     8,998
 =====================  ===========  ==============  ==========  ===================  =================  ==========  ==========  ===============  ================
 
 Routed rows give sign-off's slack after the ECO stage where a whole sign-off run exists (route_third), else the
@@ -43,3 +44,6 @@ clean_fourth (runs/clean_fourth.rst, a clean checkout of commit 35edb28 with the
 SIGNOFF PASS with every own check passing; its slack is sign-off's and its cell area scripts/cell_shares.tcl's.
 realign_mend (runs/realign_mend.rst) records the RTL mends of commits 8757984, 3b6a4da and 6ad7700, the bench that
 tests them and the first layout of the mended RTL.
+mended_signoff (runs/mended_signoff.rst) is realign_mend's second build carried through the ECO and `make signoff`
+in the development build folder: SIGNOFF PASS with every own check passing; its slack is sign-off's and its cell
+area scripts/cell_shares.tcl's.

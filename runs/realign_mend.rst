@@ -129,8 +129,6 @@ no marker (route markers: build/flow/5_route_clean.odb written with no marker). 
             fail hold/capture/FF: -0.083672 ns (at least 0), scan_en to u_realign.u_filter.s6_group[3][29]$_DFF_P_/SE; 818 of 30170 endpoints miss
     PASS  routing      6 of 6 items passed, 2210 s
 
-Every setup item passes. The hold misses are of the kinds that ECO round 1 mends, but the capture misses at the
-scan_en leaves are wider than in run clean_fourth (818 endpoints and -83.7 ps at FF, against 13 and -54.2 ps), and
-the cause is not looked into yet. ECO round 1 was running when this record was written; the ECO, the whole sign-off
-and the own checks of this build have not run, so no slack, IR, clock slew, port skew, cell share or final insertion
-figure of the mended RTL's layout exists yet.
+Every setup item passes. The capture misses at the scan_en leaves are wider than in run clean_fourth (818
+endpoints and -83.7 ps at FF, against 13 and -54.2 ps). Run mended_signoff (runs/mended_signoff.rst) gives their
+cause, carries this build through the ECO and the whole sign-off, and reads SIGNOFF PASS.

@@ -13,19 +13,19 @@ rsb,bench_access_rate_m6_milli,222
 rsb,bench_access_rate_m7_milli,222
 rsb,bench_access_rate_m8_milli,222
 rsb,bench_access_rate_m9_milli,666
-rsb,bench_align_cycles,37
+rsb,bench_align_cycles,32
 rsb,bench_first_sample_cycles,2
 rsb,bench_iteration_cycles,9216
-rsb,cell_area_um2,8843.11
+rsb,cell_area_um2,8997.73
 rsb,core_area_um2,94787.1
 rsb,die_area_um2,97520.7
-rsb,excepted_endpoints,502
+rsb,excepted_endpoints,494
 rsb,exceptions,28
-rsb,hold_slack_ns,0.001658
+rsb,hold_slack_ns,0.000501
 rsb,max_delays_ns,1
 rsb,period_ns,1
-rsb,power_mw,90.8932
-rsb,setup_slack_ns,0.014923
-rsb,synth_cells,57322
-rsb,timed_endpoints,90677
-rsb,wire_length_um,643327
+rsb,power_mw,91.7109
+rsb,setup_slack_ns,0.017851
+rsb,synth_cells,57846
+rsb,timed_endpoints,90683
+rsb,wire_length_um,645792

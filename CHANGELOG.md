@@ -2,6 +2,10 @@
 
 ## Unreleased
 
+- Run mended_signoff: `make signoff` of the mended RTL (commit 2148e0d, development build folder) reads SIGNOFF PASS
+  with 28 checks and every own check passing, 331.9 / 56.0 ps of insertion and skew at SS and 228.7 / 31.1 ps at FF,
+  worst setup +17.9 ps and hold +0.5 ps, IR drop 1.98% / 1.85% in the workload; its figures fill the README table,
+  the integration notes and the IR maps.
 - Fourth clock design (RSB specification, section Clock tree and insertion delay; review rows CR1 to CR8): a trunk
   of two BUFx24, a group driver behind each mux, 30 regions each fed from the mux cluster by its own BUFx24 with a
   tree rooted in the region, gate copies as leaf drivers, clock nets that drive no sink on M5 to M7, every core flop
