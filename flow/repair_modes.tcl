@@ -36,12 +36,16 @@ report_mode "$mode before repair"
 
 # SCAN ENABLE IN CAPTURE
 # scan_en is timed from the capture clock's pin with no minimum delay, while the tree clocks every flop about its
-# insertion delay later, so each SE pin starts that far short of hold. Delay cells right behind the port buffer,
-# common to every SE pin, clock gate and SRAM enable, add what the worst of them lacks, measured over all SE pins at
-# both corners, and repair then mends the few that remain.
+# insertion delay later, so each SE pin starts that far short of hold. Delay cells between the port and its input
+# buffer, common to every SE pin, clock gate and SRAM enable, add what the worst of them lacks, measured over all SE
+# pins at both corners, and repair then mends the few that remain. Each delay cell drives one cell input, so that no
+# slew repair resizes it: a delay cell behind the input buffer drove the root of the whole scan_en tree, and the
+# func session's repair_design swapped it for a BUFx2 (run realign_mend, capture hold -78 ps at SS on 214 SE pins
+# after routing).
 if {$mode eq "capture"} {
   set block [ord::get_db_block]
-  set port_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+  set port_net [[$block findBTerm scan_en] getNet]
+  set input_buffer [[lindex [$port_net getITerms] 0] getInst]
   set scan_pins [get_pins -quiet */SE]
   set before [inst_names]
   for {set stage 0} {$stage < 40} {incr stage} {
@@ -49,15 +53,9 @@ if {$mode eq "capture"} {
     if {$worst > 10.0} {
       break
     }
-    set root [[$port_buffer findITerm Y] getNet]
-    insert_buffer -net [get_nets [$root getName]] -buffer_cell HB4xp67_ASAP7_75t_R -buffer_name scan_en_delay_$stage \
-      -net_name scan_en_delay_net_$stage -location [lmap value [$port_buffer getLocation] {expr {$value / 1000.0}}]
-    foreach iterm [[[$port_buffer findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        set next [$iterm getInst]
-      }
-    }
-    set port_buffer $next
+    insert_buffer -net [get_nets [[[$block findBTerm scan_en] getNet] getName]] -buffer_cell HB4xp67_ASAP7_75t_R \
+      -buffer_name scan_en_delay_$stage -net_name scan_en_delay_net_$stage \
+      -location [lmap value [$input_buffer getLocation] {expr {$value / 1000.0}}]
     estimate_parasitics -placement
   }
   tag_hold_cells scan_en $before
