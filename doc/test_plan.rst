@@ -97,12 +97,13 @@ test=offsets       cases neg64, zero, pos5 and pos63 over stale data from an ear
                    position against the model, align_cycles. pos63 is committed while neg64 fills and
                    follows it with no gap, so its coefficients load once neg64 is aligned. At d = -64
                    the last beat writes one B word and flushes another, which delays the next sector's
-                   first B word by a cycle inside ingest. Then, after a core reset, at d = +63: a
+                   first B word by a cycle inside ingest. Then, after a core reset, at d = +63 a
                    sector cut at 9,212 beats by a first beat 300 cycles later never lands and a hold
-                   of its pair is refused; sectors that pause for 300 cycles after beat 9,200 =
-                   (36,864 - 63) / 4 give no land_valid before the edge that takes beat 9,215, holds
-                   presented in every cycle are refused before it and accepted from its edge on, and a
-                   hold aimed at the edge of land_valid is accepted.
+                   of its pair is refused. At d = +63, +4, +20, +40 and -37, sectors that pause for
+                   300 cycles after the last beat whose B samples reach the record ((36,863 - d) / 4
+                   rounded down, beat 9,214 for d below 4) give no land_valid before the edge that
+                   takes beat 9,215, holds presented in every cycle are refused before it and accepted
+                   from its edge on, and a hold aimed at the edge of land_valid is accepted.
 test=zone          zone change in mid-sector with zero-gap sectors. The current sector keeps the old    DR6, SR2
                    set and the next one uses the new set. Staging writes and a commit while the load
                    is pending get nack retry, an offset write after the commit does not reach the next

@@ -2374,21 +2374,17 @@ module rsb_tb;
 
   // TEST: NO LAND BEFORE THE LAST BEAT (part of test=offsets)
   // After a core reset, OFFSET_STAGED = 63 and a commit. A sector of 9,212 beats (pair 0), 300 idle cycles and a
-  // new sector: the cut one never lands, pair 0 is idle and a hold of it is refused. Then complete sectors at
-  // d = 63 that pause after beat 9,200 = (36,864 - 63) / 4: no land_valid before the edge that takes beat 9,215,
-  // and a hold accepted at the edge of land_valid, or later, is accepted.
+  // new sector: the cut one never lands, pair 0 is idle and a hold of it is refused. Then paused sectors at
+  // d = +63, +4, +20, +40 and -37.
+  localparam int PAUSE_OFFSETS = 5;
+
   task automatic test_late_last_beat();
     int cut;
     int after;
-    int paused [2];
-    int pause_edge;
-    int last_edge;
-    int accepted;
-    int delay;
+    int offsets [PAUSE_OFFSETS] = '{63, 4, 20, 40, -37};
     core_reset_pulse();
     cut = plain_sector("cut_9212", 63);
     after = plain_sector("after_cut_9212", 63);
-    for (int i = 0; i < 2; i++) paused[i] = plain_sector($sformatf("paused%0d", i), 63);
     program_config(cut);
 
     queue_beats(cut, -1, BEATS - 4);
@@ -2404,27 +2400,50 @@ module rsb_tb;
     wait_iteration_end();
     command(OP_RELEASE, 1, 1'b0, "release of the sector after the cut one");
 
+    for (int i = 0; i < PAUSE_OFFSETS; i++) paused_sectors(offsets[i]);
+  endtask
+
+  // Two sectors at offset d, the first in pair 0 and the second in pair 1, each with 300 idle cycles after the last
+  // beat whose B samples reach the record, (36,863 - d) / 4 rounded down, and beat 9,214 for d below 4. There must
+  // be no land_valid before the edge that takes beat 9,215 (the model allows none). In pair 0 a hold is presented
+  // in every cycle from the pause on, which must be refused up to the edge of land_valid and accepted from it on,
+  // and gives the land's delay after the last beat. In pair 1 a hold is aimed at the edge at which that delay puts
+  // land_valid, and must be accepted.
+  task automatic paused_sectors(input int offset);
+    int paused [2];
+    int pause_beat;
+    int pause_edge;
+    int last_edge;
+    int accepted;
+    int delay;
+    pause_beat = offset >= 4 ? (POSITIONS - 1 - offset) / 4 : BEATS - 2;
+    for (int i = 0; i < 2; i++) paused[i] = plain_sector($sformatf("paused%0d_d%0d", i, offset), offset);
+    program_config(paused[0]);
+
     // pair 0: a hold presented in every cycle from the pause on
-    queue_beats(paused[0], -1, 9201);
-    queue_after(paused[0], 300, 9201, BEATS);
-    while (!(drv_sector == paused[0] && !drv_active && drv_beat == 9201)) @(posedge core_clk);
+    queue_beats(paused[0], -1, pause_beat + 1);
+    queue_after(paused[0], 300, pause_beat + 1, BEATS);
+    while (!(drv_sector == paused[0] && !drv_active && drv_beat == pause_beat + 1)) @(posedge core_clk);
+    if (alloc_sector != paused[0] || alloc_pair != 0) fail($sformatf("testbench: the first paused sector at d = %0d was not allocated to pair 0", offset));
     pause_edge = drv_last_edge;
-    last_edge = pause_edge + 315;
-    hold_until_accepted(0, 2000, "hold of the paused sector", accepted);
+    last_edge = pause_edge + 300 + (BEATS - 1 - pause_beat);
+    hold_until_accepted(0, 2000, $sformatf("hold of the paused sector at d = %0d", offset), accepted);
     if (accepted >= 0 && accepted <= last_edge) begin
-      fail($sformatf("hold of pair 0 accepted at edge %0d, before the paused sector's last beat was taken at edge %0d", accepted, last_edge));
+      fail($sformatf("d = %0d: hold of pair 0 accepted at edge %0d, before the paused sector's last beat was taken at edge %0d",
+                     offset, accepted, last_edge));
     end
     delay = -1;
     if (pair_sector[0] == paused[0] && land_edge > last_edge) delay = land_edge - last_edge;
-    command(OP_REDETECT, 0, 1'b0, "redetect of the paused sector");
+    else fail($sformatf("d = %0d: the paused sector in pair 0 gave no land_valid after its last beat", offset));
+    command(OP_REDETECT, 0, 1'b0, $sformatf("redetect of the paused sector at d = %0d", offset));
     wait_iteration_end();
-    command(OP_RELEASE, 0, 1'b0, "release of the paused sector");
+    command(OP_RELEASE, 0, 1'b0, $sformatf("release of the paused sector at d = %0d", offset));
 
     // pair 1: a hold aimed at the edge at which the same pause put land_valid in pair 0
-    queue_beats(paused[1], -1, 9201);
-    queue_after(paused[1], 300, 9201, BEATS);
-    while (!(drv_sector == paused[1] && !drv_active && drv_beat == 9201)) @(posedge core_clk);
-    last_edge = drv_last_edge + 315;
+    queue_beats(paused[1], -1, pause_beat + 1);
+    queue_after(paused[1], 300, pause_beat + 1, BEATS);
+    while (!(drv_sector == paused[1] && !drv_active && drv_beat == pause_beat + 1)) @(posedge core_clk);
+    last_edge = drv_last_edge + 300 + (BEATS - 1 - pause_beat);
     if (delay > 0) begin
       while (cyc < last_edge + delay - 1) @(posedge core_clk);
       command_drive(OP_HOLD, 1);
@@ -2432,16 +2451,17 @@ module rsb_tb;
       command_idle();
       wait_cycles(4);
       if (land_edge == accepted && pair_sector[1] == paused[1]) begin
-        if (!pair_held[1]) fail($sformatf("hold of pair 1 accepted at edge %0d, the edge of its land_valid, was refused", accepted));
-        else $display("core cycle %0d: hold of pair 1 accepted at edge %0d, the edge of its land_valid, %0d cycles after the last beat", cyc, accepted, delay);
+        if (!pair_held[1]) fail($sformatf("d = %0d: hold of pair 1 accepted at edge %0d, the edge of its land_valid, was refused", offset, accepted));
+        else $display("core cycle %0d: d = %0d: hold of pair 1 accepted at edge %0d, the edge of its land_valid, %0d cycles after the last beat", cyc, offset, accepted, delay);
       end else begin
-        $display("core cycle %0d: note: the hold meant for the edge of land_valid was accepted at edge %0d, land_valid at edge %0d", cyc, accepted, land_edge);
+        fail($sformatf("testbench timing: d = %0d: the hold meant for the edge of land_valid was accepted at edge %0d, land_valid at edge %0d",
+                       offset, accepted, land_edge));
       end
     end
     wait_ingest_idle();
     wait_lands(land_count + (flight_sector.size() > 0 ? 1 : 0));
-    if (!pair_held[1]) hold_until_accepted(1, 200, "hold of the second paused sector", accepted);
-    command(OP_RELEASE, 1, 1'b0, "release of the second paused sector");
+    if (!pair_held[1]) hold_until_accepted(1, 200, $sformatf("hold of the second paused sector at d = %0d", offset), accepted);
+    command(OP_RELEASE, 1, 1'b0, $sformatf("release of the second paused sector at d = %0d", offset));
   endtask
 
   // TEST: REALIGN KEEPS UP WITH COMMITS AND ZONE CHANGES (part of test=zone)
@@ -2588,7 +2608,7 @@ module rsb_tb;
     case (test_name)
       "workload": limit_us = 150;
       "commands": limit_us = 250;
-      "offsets": limit_us = 250;
+      "offsets": limit_us = 400;
       "zone": limit_us = 450;
       "bist": limit_us = 200;
       "ring": limit_us = 60;
