@@ -88,7 +88,10 @@ test=reset_ring    ring reset alone in mid-traffic, core traffic undisturbed, a 
                    out of reset. Then a reset of three ring edges, r to s = r + 2, with a frame for
                    another node in every ring cycle: the frame sampled at r + 2 goes out at r + 3,
                    ring_out_valid is low at r + 4 to s + 4, and the frame sampled at s + 4 goes out at
-                   s + 5.
+                   s + 5. Then a read of CONTROL whose response is held back by frames for other nodes
+                   until the first free slot, at edge r + 1, r + 2 or r + 3 of a three-edge reset. Put
+                   out at r + 1 or r + 2, the response is sampled in full one edge later. Due at
+                   r + 3, it is lost and the request is never answered.
 test=commands      accept and refuse rules, hold and a first beat at one edge, redetect right after      DR2, DR3
                    det_last and right after a hold, pair 0 held with zero-gap sectors into pair 1
                    and a hold of pair 1 right after its land_valid (refused), det_ready back-pressure,

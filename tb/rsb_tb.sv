@@ -1981,6 +1981,8 @@ module rsb_tb;
     hold_and_redetect(1, "hold of pair 1 after the ring reset");
     wait_iteration_end();
     ring_reset_window();
+    for (int lead = 1; lead <= 3; lead++) ring_reset_response(lead);
+    check_register(REG_CONTROL, 32'h1, "CONTROL after the ring resets at a response");
   endtask
 
   // TEST: BIST
@@ -2598,6 +2600,66 @@ module rsb_tb;
                      r, s, ring_log_in_frame[(s + 4) % RING_LOG], ring_log_out_valid[e % RING_LOG], ring_log_out_frame[e % RING_LOG]));
     end
     wait_ring(20);
+  endtask
+
+  // TEST: A RESPONSE AT THE EDGE OF A RING RESET (part of test=reset_ring)
+  // A read of CONTROL is taken, and frames for other nodes in every ring cycle hold its response back until edge g,
+  // the first with no frame. ring_rst_n is sampled low at edges r = g - lead to s = r + 2, and frames come again from
+  // g + 1 on. Registers take their reset values only at edges r + 3 to s + 3, so a response put out at edge r + 1 or
+  // r + 2 is sampled in full at the next edge. One due at r + 3 is lost with its request, which then never gets a
+  // response.
+  task automatic ring_reset_response(input int lead);
+    int first;
+    int g;
+    int r;
+    int s;
+    int responses;
+    logic [47:0] expected;
+    wait_ring(30);
+    ring_event_kind.delete();
+    ring_event_code.delete();
+    ring_event_data.delete();
+    first = rcyc + 4;
+    g = first + 24;
+    r = g - lead;
+    s = r + 2;
+    ring_send(1'b1, request_frame(0, REG_CONTROL, 32'd0), first);
+    for (int k = first + 1; k < g; k++) ring_send(1'b1, foreign_frame(), k);
+    for (int k = g + 1; k <= s + 6; k++) ring_send(1'b1, foreign_frame(), k);
+
+    // at a falling edge rcyc is already the number of the next rising edge
+    do @(negedge ring_clk); while (rcyc < r);
+    ring_rst_n = 1'b0;
+    do @(negedge ring_clk); while (rcyc <= s);
+    ring_rst_n = 1'b1;
+    $display("ring reset from ring edge %0d to %0d with a response due at r + %0d", r, s, lead);
+    wait_ring(8);
+
+    if (ring_rst_at[r % 16] !== 1'b0 || ring_rst_at[s % 16] !== 1'b0 || ring_rst_at[(s + 1) % 16] !== 1'b1 || ring_rst_at[(r - 1) % 16] !== 1'b1) begin
+      fail($sformatf("testbench: ring_rst_n was not sampled low at exactly edges %0d to %0d", r, s));
+    end
+    if (rcyc - first >= RING_LOG) fail("testbench: the ring log no longer holds the request");
+    for (int k = first; k <= s + 5; k++) begin
+      if (ring_log_in_valid[k % RING_LOG] !== (k != g)) fail($sformatf("testbench: ring_in_valid at edge %0d is %0b", k, ring_log_in_valid[k % RING_LOG]));
+    end
+    if (ring_log_out_valid[(first + 1) % RING_LOG] !== 1'b0) fail("testbench: the request before the ring reset was not taken");
+
+    expected = {2'd2, NODE, REG_CONTROL, 32'h1};
+    if (lead < 3) begin
+      if (ring_log_out_valid[(g + 1) % RING_LOG] !== 1'b1 || ring_log_out_frame[(g + 1) % RING_LOG] !== expected) begin
+        fail($sformatf("ring reset from edge %0d to %0d: the response put out at r + %0d was not sampled at r + %0d (out valid %0b frame %012h, expected %012h)",
+                       r, s, lead, lead + 1, ring_log_out_valid[(g + 1) % RING_LOG], ring_log_out_frame[(g + 1) % RING_LOG], expected));
+      end
+    end
+    wait_ring(50);
+    responses = 0;
+    foreach (ring_event_kind[i]) begin
+      if (ring_event_kind[i] == EVENT_RESPONSE) responses++;
+      else if (ring_event_kind[i] != EVENT_TAKEN) fail($sformatf("ring reset with the response due at r + %0d: ring event %0d", lead, ring_event_kind[i]));
+    end
+    if (responses != (lead < 3 ? 1 : 0)) begin
+      fail($sformatf("ring reset with the response due at r + %0d: %0d responses, expected %0d", lead, responses, lead < 3 ? 1 : 0));
+    end
   endtask
 
   // RUN
