@@ -35,7 +35,7 @@ fresh  = test -f $(1) && test "$$($(call key,$(2)))" = "$$(cat $@ 2>/dev/null)"
 seal   = $(call key,$(1)) > $@
 
 .PHONY: all synth synth-count floorplan place reports check-place check-floorplan test-floorplan-check test-cell-shares \
-        test-flow-faults model-test fourstate unit-test bench-signoff early-signoff ci clean-flow FORCE
+        test-flow-faults model-test fourstate unit-test bench-signoff bench-long early-signoff ci clean-flow FORCE
 all: place
 
 $(STAMPS) $(REPORTS) $(BUILD)/logs:
@@ -152,6 +152,10 @@ unit-%:
 # Coverage joined at RTL freeze: 90% of lines and branches over all bench runs.
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_bench -j $(NUM_CORES)
+
+# Long sector streams (test=long), too long for the sign-off runs and for CI
+bench-long:
+	BUILD=$(BUILD) tests/long/run.sh
 
 early-signoff: $(STAMPS)/place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.odb --out $(BUILD)/signoff_early -j $(NUM_CORES)

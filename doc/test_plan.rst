@@ -66,10 +66,10 @@ Top-level bench runs
 The testbench (top rsb_tb) reads the cases from tests/cases/ and compares every detector beat with expect.hex. A
 run is chosen by a plusarg, and CI runs them through ``signoff run signoff/rsb.toml --only lock,design,bench``.
 Every run also checks the port rules that it passes through (one response per accepted command at e + 3, cmd_ready
-low for two cycles after an acceptance, det_data stable while det_ready is low, one land_valid per sector,
-land_pair, det_last and cmd_rsp_error low in reset) and ends by reading every parity counter, which must be zero
-unless the run injects errors. The workload also clears the access counters once traffic has stopped and requires
-every one to read 0.
+low for two cycles after an acceptance, det_data stable while det_ready is low, one land_valid per sector, no
+sector allocated to a pair that still has two sectors to land, land_pair, det_last and cmd_rsp_error low in reset)
+and ends by reading every parity counter, which must be zero unless the run injects errors. The workload also
+clears the access counters once traffic has stopped and requires every one to read 0.
 
 =================  ===================================================================================  ===========
 run                checks                                                                               covers
@@ -139,12 +139,22 @@ test=abandon       a first beat inside a sector: the abandoned sector never land
                    once its other beats arrive it lands with the formula's record.
 =================  ===================================================================================  ===========
 
+The run test=long is not one of the twelve, because it takes minutes. ``make bench-long`` builds the testbench with
+Verilator and runs it (tests/long/run.sh), and fails on anything but BENCH PASS. It streams 500 sectors back to
+back at one beat a cycle in four parts: alternating with no pair held, all into pair 1 while pair 0 is held and
+read again and again, the same with the pairs swapped, and then holding, reading once and releasing the pair of
+each next landing. A third of the sectors follow a commit about 2,000 cycles into the sector before, with a random
+offset and, for half of them, new coefficients. Every sector must land within 64 cycles of its last beat and never
+join a pair that still has two sectors to land, and STATUS read over the ring must match the model. The held
+records, and the last sector, are read against the formula. It passes in about five minutes (56 s to build without
+C++ optimization, 255 s to run 4.6 million core cycles), with align_cycles at most 46 and 168 commits.
+
 Coverage
 ========
 
 The coverage check of the sign-off command counts the RTL's lines and branches over all twelve runs together and
-needs 90% of each. With the exclusions below, the runs reach 99.86% of lines (1,472 of 1,474) and 99.81% of
-branches (533 of 534). Two points are excluded in the sign-off configuration, each with its reason:
+needs 90% of each. With the exclusions below, the runs reach 99.87% of lines (1,518 of 1,520) and 99.82% of
+branches (562 of 563). Two points are excluded in the sign-off configuration, each with its reason:
 
 - rsb_bist, the IDLE state without bist_go. The sequencer's clock gate opens only for reset_q, bist_go,
   bist_running or scan_en, so with scan_en low that arm never gets an edge.

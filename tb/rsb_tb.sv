@@ -1088,6 +1088,10 @@ module rsb_tb;
           end
           p = 1 - prev_pair;
           if (pair_held[p]) p = prev_pair;
+          if (pair_aligning[p] >= 2) begin
+            fail($sformatf("sector %s allocated to pair %0d, which still has %0d sectors neither landed nor abandoned",
+                           sec_name[drv_tag_sector], p, pair_aligning[p]));
+          end
           prev_pair = p;
           pair_filling[p] = 1'b1;
           pair_aligning[p]++;
@@ -2662,6 +2666,156 @@ module rsb_tb;
     end
   endtask
 
+  // TEST: LONG SECTOR STREAMS (test=long, outside the sign-off runs)
+  // After reset, long_sectors sectors (+sectors=N, 500 by default) go back to back at one beat a cycle, in four parts
+  // of equal length. In the first no pair is held, so the sectors alternate. In the second pair 0 is held and read
+  // again and again, so every sector goes to pair 1, and in the third the same with pair 1. In the last, the pair of
+  // each next landing is held, read once and released. A third of the sectors follow a commit made about 2,000
+  // cycles into the sector before, with a random offset and, for half of them, new coefficients. STATUS is read in
+  // the middle of every other sector without a commit. The model requires every sector to land within 64 cycles of
+  // its last beat and never to join a pair that still has two sectors to land. The last sector is held and read.
+  localparam int LONG_SLOTS = 24;
+
+  int long_sectors = 500;
+  int long_first_slot = 0;
+  int long_next_slot = 0;
+  bit long_commands_done = 1'b0;
+
+  function automatic bit slot_used(input int s);
+    if (s == drv_sector || s == drv_tag_sector || s == pair_sector[0] || s == pair_sector[1]) return 1'b1;
+    foreach (job_sector[i]) if (job_sector[i] == s) return 1'b1;
+    foreach (flight_sector[i]) if (flight_sector[i] == s) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // a slot of the sector store that no queued, driven, aligning or landed record refers to
+  function automatic int free_slot();
+    int s;
+    for (int tries = 0; tries < LONG_SLOTS; tries++) begin
+      s = long_first_slot + long_next_slot;
+      long_next_slot = (long_next_slot + 1) % LONG_SLOTS;
+      if (!slot_used(s)) return s;
+    end
+    return -1;
+  endfunction
+
+  // Waits for a land_valid in pair (either pair for -1) after which that pair can be held, holds it and starts an
+  // iteration. Returns the pair.
+  task automatic hold_at_next_land(input int pair, input string what, output int held);
+    int start;
+    int landed;
+    start = cyc;
+    held = -1;
+    while (held < 0) begin
+      @(posedge core_clk);
+      landed = -1;
+      if (land_valid === 1'b1 && (pair < 0 || land_pair === 1'(pair))) landed = int'(land_pair);
+      if (landed >= 0) begin
+        @(posedge core_clk);
+        if (!predict_error(OP_HOLD, landed)) held = landed;
+      end
+      if (cyc - start > 3 * BEATS) begin
+        fail($sformatf("%s: no land_valid in pair %0d after which it could be held, within %0d cycles", what, pair, 3 * BEATS));
+        return;
+      end
+    end
+    hold_and_redetect(held, what);
+  endtask
+
+  task automatic long_commands(input int first_allocation, input int part);
+    int held;
+    while (allocations < first_allocation + part) @(posedge core_clk);
+    for (int p = 0; p < 2; p++) begin
+      hold_at_next_land(p, $sformatf("hold of pair %0d for the one-pair part", p), held);
+      $display("core cycle %0d: pair %0d held for the one-pair part", cyc, p);
+      redetect_loop_on = 1'b1;
+      fork
+        redetect_loop();
+      join_none
+      while (allocations < first_allocation + (p + 2) * part) @(posedge core_clk);
+      redetect_loop_stop();
+      wait_iteration_end();
+      command(OP_RELEASE, p, 1'b0, $sformatf("release of pair %0d after the one-pair part", p));
+    end
+    while (allocations < first_allocation + long_sectors - 2) begin
+      hold_at_next_land(-1, "hold of the pair of the latest landing", held);
+      $display("core cycle %0d: pair %0d held for one iteration", cyc, held);
+      wait_iteration_end();
+      command(OP_RELEASE, held, 1'b0, "release after one iteration");
+    end
+    long_commands_done = 1'b1;
+  endtask
+
+  task automatic test_long();
+    int now;
+    int next;
+    int change;
+    int first_allocation;
+    int lands;
+    int start;
+    int commits;
+    report_lands = 1'b1;
+    long_first_slot = sectors_made;
+    for (int i = 0; i < LONG_SLOTS; i++) void'(new_sector("long"));
+    now = free_slot();
+    sec_name[now] = "long0";
+    sec_offset[now] = 0;
+    default_coeff(now);
+    fill_samples(now, 1);
+    make_expect(now);
+    first_allocation = allocations;
+    lands = land_count;
+    commits = 0;
+    start = cyc;
+    fork
+      long_commands(first_allocation, long_sectors / 4);
+    join_none
+    queue_sector(now, -1, 0);
+
+    // each sector is made and queued while the one before is driven
+    for (int k = 1; k < long_sectors; k++) begin
+      next = free_slot();
+      if (next < 0) begin
+        fail("testbench: no free slot in the sector store");
+        break;
+      end
+      sec_name[next] = $sformatf("long%0d", k);
+      sec_offset[next] = sec_offset[now];
+      for (int i = 0; i < COEFFS; i++) sec_coeff[next][i] = sec_coeff[now][i];
+      change = random_range(0, 5);
+      if (change <= 1) sec_offset[next] = random_range(-64, 63);
+      if (change == 0) random_coeff(next);
+      fill_samples(next, 1);
+      make_expect(next);
+      queue_sector(next, -1, 0);
+      if (change <= 1) begin
+        commit_during(now, next);
+        commits++;
+      end else if (k % 2 == 0) begin
+        wait_beat(now, 4000);
+        check_model_status($sformatf("in the middle of sector %s", sec_name[now]));
+      end
+      while (!(drv_active && drv_sector == next)) @(posedge core_clk);
+      now = next;
+    end
+
+    wait_ingest_idle();
+    wait_lands(lands + long_sectors);
+    while (!long_commands_done) begin
+      @(posedge core_clk);
+      if (cyc - start > (long_sectors + 4) * 2 * BEATS) begin
+        fail("the command sequence of the long streams did not end");
+        break;
+      end
+    end
+    if (land_count - lands != long_sectors) fail($sformatf("%0d sectors landed out of %0d", land_count - lands, long_sectors));
+    hold_and_redetect(alloc_pair, "hold of the last sector of the long streams");
+    wait_iteration_end();
+    command(OP_RELEASE, alloc_pair, 1'b0, "release of the last sector of the long streams");
+    $display("long streams: %0d sectors with %0d commits in %0d cycles, worst align_cycles %0d",
+             long_sectors, commits, cyc - start, worst_align);
+  endtask
+
   // RUN
   int limit_us;
 
@@ -2676,6 +2830,7 @@ module rsb_tb;
       "ring": limit_us = 60;
       "parity": limit_us = 250;
       "abandon": limit_us = 550;
+      "long": limit_us = 12 * long_sectors + 500;
       default: limit_us = 160;
     endcase
     #(limit_us * 1000.0);
@@ -2692,6 +2847,7 @@ module rsb_tb;
     void'($value$plusargs("ring_trace_from=%d", ring_trace_from));
     void'($value$plusargs("ring_trace_to=%d", ring_trace_to));
     void'($value$plusargs("max_errors=%d", max_errors));
+    void'($value$plusargs("sectors=%d", long_sectors));
     if ($test$plusargs("synthetic_cases")) synthetic_cases = 1'b1;
     random_state = 32'h9e37_79b9 ^ 32'(seed * 7919);
     for (int i = 0; i < 16; i++) begin
@@ -2735,6 +2891,7 @@ module rsb_tb;
       "bist_fault": test_bist_fault();
       "parity": test_parity();
       "abandon": test_abandon();
+      "long": test_long();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(100);

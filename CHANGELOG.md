@@ -2,6 +2,13 @@
 
 ## Unreleased
 
+- Bench: the check that no land_valid comes before a sector's last beat runs at zone offsets +4, +20, +40 and -37
+  as well as +63 (test=offsets), and test=reset_ring puts a ring response out at edge r + 1, r + 2 and r + 3 of a
+  ring reset. The monitor fails a sector allocated to a pair that still has two sectors to land. test=long, run by
+  make bench-long and not by sign-off, streams 500 sectors back to back with commits and held pairs, and passes in
+  about five minutes. On the RTL before the mends of run realign_mend, the new offsets +4, +20 and +40 land during
+  the pause, the response at r + 2 is lost, and test=long lands a sector 66 cycles after its last beat.
+
 - Fourth clock design (RSB specification, section Clock tree and insertion delay; review rows CR1 to CR8): a trunk
   of two BUFx24, a group driver behind each mux, 30 regions each fed from the mux cluster by its own BUFx24 with a
   tree rooted in the region, gate copies as leaf drivers, clock nets that drive no sink on M5 to M7, every core flop
