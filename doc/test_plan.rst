@@ -66,10 +66,10 @@ Top-level bench runs
 The testbench (top rsb_tb) reads the cases from tests/cases/ and compares every detector beat with expect.hex. A
 run is chosen by a plusarg, and CI runs them through ``signoff run signoff/rsb.toml --only lock,design,bench``.
 Every run also checks the port rules that it passes through (one response per accepted command at e + 3, cmd_ready
-low for two cycles after an acceptance, det_data stable while det_ready is low, one land_valid per sector,
-land_pair, det_last and cmd_rsp_error low in reset) and ends by reading every parity counter, which must be zero
-unless the run injects errors. The workload also clears the access counters once traffic has stopped and requires
-every one to read 0.
+low for two cycles after an acceptance, det_data stable while det_ready is low, one land_valid per sector, no
+sector allocated to a pair that still has two sectors to land, land_pair, det_last and cmd_rsp_error low in reset)
+and ends by reading every parity counter, which must be zero unless the run injects errors. The workload also
+clears the access counters once traffic has stopped and requires every one to read 0.
 
 =================  ===================================================================================  ===========
 run                checks                                                                               covers
@@ -88,7 +88,10 @@ test=reset_ring    ring reset alone in mid-traffic, core traffic undisturbed, a 
                    out of reset. Then a reset of three ring edges, r to s = r + 2, with a frame for
                    another node in every ring cycle: the frame sampled at r + 2 goes out at r + 3,
                    ring_out_valid is low at r + 4 to s + 4, and the frame sampled at s + 4 goes out at
-                   s + 5.
+                   s + 5. Then a read of CONTROL whose response is held back by frames for other nodes
+                   until the first free slot, at edge r + 1, r + 2 or r + 3 of a three-edge reset. Put
+                   out at r + 1 or r + 2, the response is sampled in full one edge later. Due at
+                   r + 3, it is lost and the request is never answered.
 test=commands      accept and refuse rules, hold and a first beat at one edge, redetect right after      DR2, DR3
                    det_last and right after a hold, pair 0 held with zero-gap sectors into pair 1
                    and a hold of pair 1 right after its land_valid (refused), det_ready back-pressure,
@@ -97,12 +100,13 @@ test=offsets       cases neg64, zero, pos5 and pos63 over stale data from an ear
                    position against the model, align_cycles. pos63 is committed while neg64 fills and
                    follows it with no gap, so its coefficients load once neg64 is aligned. At d = -64
                    the last beat writes one B word and flushes another, which delays the next sector's
-                   first B word by a cycle inside ingest. Then, after a core reset, at d = +63: a
+                   first B word by a cycle inside ingest. Then, after a core reset, at d = +63 a
                    sector cut at 9,212 beats by a first beat 300 cycles later never lands and a hold
-                   of its pair is refused; sectors that pause for 300 cycles after beat 9,200 =
-                   (36,864 - 63) / 4 give no land_valid before the edge that takes beat 9,215, holds
-                   presented in every cycle are refused before it and accepted from its edge on, and a
-                   hold aimed at the edge of land_valid is accepted.
+                   of its pair is refused. At d = +63, +4, +20, +40 and -37, sectors that pause for
+                   300 cycles after the last beat whose B samples reach the record ((36,863 - d) / 4
+                   rounded down, beat 9,214 for d below 4) give no land_valid before the edge that
+                   takes beat 9,215, holds presented in every cycle are refused before it and accepted
+                   from its edge on, and a hold aimed at the edge of land_valid is accepted.
 test=zone          zone change in mid-sector with zero-gap sectors. The current sector keeps the old    DR6, SR2
                    set and the next one uses the new set. Staging writes and a commit while the load
                    is pending get nack retry, an offset write after the commit does not reach the next
@@ -135,12 +139,22 @@ test=abandon       a first beat inside a sector: the abandoned sector never land
                    once its other beats arrive it lands with the formula's record.
 =================  ===================================================================================  ===========
 
+The run test=long is not one of the twelve, because it takes minutes. ``make bench-long`` builds the testbench with
+Verilator and runs it (tests/long/run.sh), and fails on anything but BENCH PASS. It streams 500 sectors back to
+back at one beat a cycle in four parts: alternating with no pair held, all into pair 1 while pair 0 is held and
+read again and again, the same with the pairs swapped, and then holding, reading once and releasing the pair of
+each next landing. A third of the sectors follow a commit about 2,000 cycles into the sector before, with a random
+offset and, for half of them, new coefficients. Every sector must land within 64 cycles of its last beat and never
+join a pair that still has two sectors to land, and STATUS read over the ring must match the model. The held
+records, and the last sector, are read against the formula. It passes in about five minutes (56 s to build without
+C++ optimization, 255 s to run 4.6 million core cycles), with align_cycles at most 46 and 168 commits.
+
 Coverage
 ========
 
 The coverage check of the sign-off command counts the RTL's lines and branches over all twelve runs together and
-needs 90% of each. With the exclusions below, the runs reach 99.86% of lines (1,472 of 1,474) and 99.81% of
-branches (533 of 534). Two points are excluded in the sign-off configuration, each with its reason:
+needs 90% of each. With the exclusions below, the runs reach 99.87% of lines (1,518 of 1,520) and 99.82% of
+branches (562 of 563). Two points are excluded in the sign-off configuration, each with its reason:
 
 - rsb_bist, the IDLE state without bist_go. The sequencer's clock gate opens only for reset_q, bist_go,
   bist_running or scan_en, so with scan_en low that arm never gets an edge.

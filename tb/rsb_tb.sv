@@ -1088,6 +1088,10 @@ module rsb_tb;
           end
           p = 1 - prev_pair;
           if (pair_held[p]) p = prev_pair;
+          if (pair_aligning[p] >= 2) begin
+            fail($sformatf("sector %s allocated to pair %0d, which still has %0d sectors neither landed nor abandoned",
+                           sec_name[drv_tag_sector], p, pair_aligning[p]));
+          end
           prev_pair = p;
           pair_filling[p] = 1'b1;
           pair_aligning[p]++;
@@ -1981,6 +1985,8 @@ module rsb_tb;
     hold_and_redetect(1, "hold of pair 1 after the ring reset");
     wait_iteration_end();
     ring_reset_window();
+    for (int lead = 1; lead <= 3; lead++) ring_reset_response(lead);
+    check_register(REG_CONTROL, 32'h1, "CONTROL after the ring resets at a response");
   endtask
 
   // TEST: BIST
@@ -2374,21 +2380,17 @@ module rsb_tb;
 
   // TEST: NO LAND BEFORE THE LAST BEAT (part of test=offsets)
   // After a core reset, OFFSET_STAGED = 63 and a commit. A sector of 9,212 beats (pair 0), 300 idle cycles and a
-  // new sector: the cut one never lands, pair 0 is idle and a hold of it is refused. Then complete sectors at
-  // d = 63 that pause after beat 9,200 = (36,864 - 63) / 4: no land_valid before the edge that takes beat 9,215,
-  // and a hold accepted at the edge of land_valid, or later, is accepted.
+  // new sector: the cut one never lands, pair 0 is idle and a hold of it is refused. Then paused sectors at
+  // d = +63, +4, +20, +40 and -37.
+  localparam int PAUSE_OFFSETS = 5;
+
   task automatic test_late_last_beat();
     int cut;
     int after;
-    int paused [2];
-    int pause_edge;
-    int last_edge;
-    int accepted;
-    int delay;
+    int offsets [PAUSE_OFFSETS] = '{63, 4, 20, 40, -37};
     core_reset_pulse();
     cut = plain_sector("cut_9212", 63);
     after = plain_sector("after_cut_9212", 63);
-    for (int i = 0; i < 2; i++) paused[i] = plain_sector($sformatf("paused%0d", i), 63);
     program_config(cut);
 
     queue_beats(cut, -1, BEATS - 4);
@@ -2404,27 +2406,50 @@ module rsb_tb;
     wait_iteration_end();
     command(OP_RELEASE, 1, 1'b0, "release of the sector after the cut one");
 
+    for (int i = 0; i < PAUSE_OFFSETS; i++) paused_sectors(offsets[i]);
+  endtask
+
+  // Two sectors at offset d, the first in pair 0 and the second in pair 1, each with 300 idle cycles after the last
+  // beat whose B samples reach the record, (36,863 - d) / 4 rounded down, and beat 9,214 for d below 4. There must
+  // be no land_valid before the edge that takes beat 9,215 (the model allows none). In pair 0 a hold is presented
+  // in every cycle from the pause on, which must be refused up to the edge of land_valid and accepted from it on,
+  // and gives the land's delay after the last beat. In pair 1 a hold is aimed at the edge at which that delay puts
+  // land_valid, and must be accepted.
+  task automatic paused_sectors(input int offset);
+    int paused [2];
+    int pause_beat;
+    int pause_edge;
+    int last_edge;
+    int accepted;
+    int delay;
+    pause_beat = offset >= 4 ? (POSITIONS - 1 - offset) / 4 : BEATS - 2;
+    for (int i = 0; i < 2; i++) paused[i] = plain_sector($sformatf("paused%0d_d%0d", i, offset), offset);
+    program_config(paused[0]);
+
     // pair 0: a hold presented in every cycle from the pause on
-    queue_beats(paused[0], -1, 9201);
-    queue_after(paused[0], 300, 9201, BEATS);
-    while (!(drv_sector == paused[0] && !drv_active && drv_beat == 9201)) @(posedge core_clk);
+    queue_beats(paused[0], -1, pause_beat + 1);
+    queue_after(paused[0], 300, pause_beat + 1, BEATS);
+    while (!(drv_sector == paused[0] && !drv_active && drv_beat == pause_beat + 1)) @(posedge core_clk);
+    if (alloc_sector != paused[0] || alloc_pair != 0) fail($sformatf("testbench: the first paused sector at d = %0d was not allocated to pair 0", offset));
     pause_edge = drv_last_edge;
-    last_edge = pause_edge + 315;
-    hold_until_accepted(0, 2000, "hold of the paused sector", accepted);
+    last_edge = pause_edge + 300 + (BEATS - 1 - pause_beat);
+    hold_until_accepted(0, 2000, $sformatf("hold of the paused sector at d = %0d", offset), accepted);
     if (accepted >= 0 && accepted <= last_edge) begin
-      fail($sformatf("hold of pair 0 accepted at edge %0d, before the paused sector's last beat was taken at edge %0d", accepted, last_edge));
+      fail($sformatf("d = %0d: hold of pair 0 accepted at edge %0d, before the paused sector's last beat was taken at edge %0d",
+                     offset, accepted, last_edge));
     end
     delay = -1;
     if (pair_sector[0] == paused[0] && land_edge > last_edge) delay = land_edge - last_edge;
-    command(OP_REDETECT, 0, 1'b0, "redetect of the paused sector");
+    else fail($sformatf("d = %0d: the paused sector in pair 0 gave no land_valid after its last beat", offset));
+    command(OP_REDETECT, 0, 1'b0, $sformatf("redetect of the paused sector at d = %0d", offset));
     wait_iteration_end();
-    command(OP_RELEASE, 0, 1'b0, "release of the paused sector");
+    command(OP_RELEASE, 0, 1'b0, $sformatf("release of the paused sector at d = %0d", offset));
 
     // pair 1: a hold aimed at the edge at which the same pause put land_valid in pair 0
-    queue_beats(paused[1], -1, 9201);
-    queue_after(paused[1], 300, 9201, BEATS);
-    while (!(drv_sector == paused[1] && !drv_active && drv_beat == 9201)) @(posedge core_clk);
-    last_edge = drv_last_edge + 315;
+    queue_beats(paused[1], -1, pause_beat + 1);
+    queue_after(paused[1], 300, pause_beat + 1, BEATS);
+    while (!(drv_sector == paused[1] && !drv_active && drv_beat == pause_beat + 1)) @(posedge core_clk);
+    last_edge = drv_last_edge + 300 + (BEATS - 1 - pause_beat);
     if (delay > 0) begin
       while (cyc < last_edge + delay - 1) @(posedge core_clk);
       command_drive(OP_HOLD, 1);
@@ -2432,16 +2457,17 @@ module rsb_tb;
       command_idle();
       wait_cycles(4);
       if (land_edge == accepted && pair_sector[1] == paused[1]) begin
-        if (!pair_held[1]) fail($sformatf("hold of pair 1 accepted at edge %0d, the edge of its land_valid, was refused", accepted));
-        else $display("core cycle %0d: hold of pair 1 accepted at edge %0d, the edge of its land_valid, %0d cycles after the last beat", cyc, accepted, delay);
+        if (!pair_held[1]) fail($sformatf("d = %0d: hold of pair 1 accepted at edge %0d, the edge of its land_valid, was refused", offset, accepted));
+        else $display("core cycle %0d: d = %0d: hold of pair 1 accepted at edge %0d, the edge of its land_valid, %0d cycles after the last beat", cyc, offset, accepted, delay);
       end else begin
-        $display("core cycle %0d: note: the hold meant for the edge of land_valid was accepted at edge %0d, land_valid at edge %0d", cyc, accepted, land_edge);
+        fail($sformatf("testbench timing: d = %0d: the hold meant for the edge of land_valid was accepted at edge %0d, land_valid at edge %0d",
+                       offset, accepted, land_edge));
       end
     end
     wait_ingest_idle();
     wait_lands(land_count + (flight_sector.size() > 0 ? 1 : 0));
-    if (!pair_held[1]) hold_until_accepted(1, 200, "hold of the second paused sector", accepted);
-    command(OP_RELEASE, 1, 1'b0, "release of the second paused sector");
+    if (!pair_held[1]) hold_until_accepted(1, 200, $sformatf("hold of the second paused sector at d = %0d", offset), accepted);
+    command(OP_RELEASE, 1, 1'b0, $sformatf("release of the second paused sector at d = %0d", offset));
   endtask
 
   // TEST: REALIGN KEEPS UP WITH COMMITS AND ZONE CHANGES (part of test=zone)
@@ -2580,6 +2606,216 @@ module rsb_tb;
     wait_ring(20);
   endtask
 
+  // TEST: A RESPONSE AT THE EDGE OF A RING RESET (part of test=reset_ring)
+  // A read of CONTROL is taken, and frames for other nodes in every ring cycle hold its response back until edge g,
+  // the first with no frame. ring_rst_n is sampled low at edges r = g - lead to s = r + 2, and frames come again from
+  // g + 1 on. Registers take their reset values only at edges r + 3 to s + 3, so a response put out at edge r + 1 or
+  // r + 2 is sampled in full at the next edge. One due at r + 3 is lost with its request, which then never gets a
+  // response.
+  task automatic ring_reset_response(input int lead);
+    int first;
+    int g;
+    int r;
+    int s;
+    int responses;
+    logic [47:0] expected;
+    wait_ring(30);
+    ring_event_kind.delete();
+    ring_event_code.delete();
+    ring_event_data.delete();
+    first = rcyc + 4;
+    g = first + 24;
+    r = g - lead;
+    s = r + 2;
+    ring_send(1'b1, request_frame(0, REG_CONTROL, 32'd0), first);
+    for (int k = first + 1; k < g; k++) ring_send(1'b1, foreign_frame(), k);
+    for (int k = g + 1; k <= s + 6; k++) ring_send(1'b1, foreign_frame(), k);
+
+    // at a falling edge rcyc is already the number of the next rising edge
+    do @(negedge ring_clk); while (rcyc < r);
+    ring_rst_n = 1'b0;
+    do @(negedge ring_clk); while (rcyc <= s);
+    ring_rst_n = 1'b1;
+    $display("ring reset from ring edge %0d to %0d with a response due at r + %0d", r, s, lead);
+    wait_ring(8);
+
+    if (ring_rst_at[r % 16] !== 1'b0 || ring_rst_at[s % 16] !== 1'b0 || ring_rst_at[(s + 1) % 16] !== 1'b1 || ring_rst_at[(r - 1) % 16] !== 1'b1) begin
+      fail($sformatf("testbench: ring_rst_n was not sampled low at exactly edges %0d to %0d", r, s));
+    end
+    if (rcyc - first >= RING_LOG) fail("testbench: the ring log no longer holds the request");
+    for (int k = first; k <= s + 5; k++) begin
+      if (ring_log_in_valid[k % RING_LOG] !== (k != g)) fail($sformatf("testbench: ring_in_valid at edge %0d is %0b", k, ring_log_in_valid[k % RING_LOG]));
+    end
+    if (ring_log_out_valid[(first + 1) % RING_LOG] !== 1'b0) fail("testbench: the request before the ring reset was not taken");
+
+    expected = {2'd2, NODE, REG_CONTROL, 32'h1};
+    if (lead < 3) begin
+      if (ring_log_out_valid[(g + 1) % RING_LOG] !== 1'b1 || ring_log_out_frame[(g + 1) % RING_LOG] !== expected) begin
+        fail($sformatf("ring reset from edge %0d to %0d: the response put out at r + %0d was not sampled at r + %0d (out valid %0b frame %012h, expected %012h)",
+                       r, s, lead, lead + 1, ring_log_out_valid[(g + 1) % RING_LOG], ring_log_out_frame[(g + 1) % RING_LOG], expected));
+      end
+    end
+    wait_ring(50);
+    responses = 0;
+    foreach (ring_event_kind[i]) begin
+      if (ring_event_kind[i] == EVENT_RESPONSE) responses++;
+      else if (ring_event_kind[i] != EVENT_TAKEN) fail($sformatf("ring reset with the response due at r + %0d: ring event %0d", lead, ring_event_kind[i]));
+    end
+    if (responses != (lead < 3 ? 1 : 0)) begin
+      fail($sformatf("ring reset with the response due at r + %0d: %0d responses, expected %0d", lead, responses, lead < 3 ? 1 : 0));
+    end
+  endtask
+
+  // TEST: LONG SECTOR STREAMS (test=long, outside the sign-off runs)
+  // After reset, long_sectors sectors (+sectors=N, 500 by default) go back to back at one beat a cycle, in four parts
+  // of equal length. In the first no pair is held, so the sectors alternate. In the second pair 0 is held and read
+  // again and again, so every sector goes to pair 1, and in the third the same with pair 1. In the last, the pair of
+  // each next landing is held, read once and released. A third of the sectors follow a commit made about 2,000
+  // cycles into the sector before, with a random offset and, for half of them, new coefficients. STATUS is read in
+  // the middle of every other sector without a commit. The model requires every sector to land within 64 cycles of
+  // its last beat and never to join a pair that still has two sectors to land. The last sector is held and read.
+  localparam int LONG_SLOTS = 24;
+
+  int long_sectors = 500;
+  int long_first_slot = 0;
+  int long_next_slot = 0;
+  bit long_commands_done = 1'b0;
+
+  function automatic bit slot_used(input int s);
+    if (s == drv_sector || s == drv_tag_sector || s == pair_sector[0] || s == pair_sector[1]) return 1'b1;
+    foreach (job_sector[i]) if (job_sector[i] == s) return 1'b1;
+    foreach (flight_sector[i]) if (flight_sector[i] == s) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // a slot of the sector store that no queued, driven, aligning or landed record refers to
+  function automatic int free_slot();
+    int s;
+    for (int tries = 0; tries < LONG_SLOTS; tries++) begin
+      s = long_first_slot + long_next_slot;
+      long_next_slot = (long_next_slot + 1) % LONG_SLOTS;
+      if (!slot_used(s)) return s;
+    end
+    return -1;
+  endfunction
+
+  // Waits for a land_valid in pair (either pair for -1) after which that pair can be held, holds it and starts an
+  // iteration. Returns the pair.
+  task automatic hold_at_next_land(input int pair, input string what, output int held);
+    int start;
+    int landed;
+    start = cyc;
+    held = -1;
+    while (held < 0) begin
+      @(posedge core_clk);
+      landed = -1;
+      if (land_valid === 1'b1 && (pair < 0 || land_pair === 1'(pair))) landed = int'(land_pair);
+      if (landed >= 0) begin
+        @(posedge core_clk);
+        if (!predict_error(OP_HOLD, landed)) held = landed;
+      end
+      if (cyc - start > 3 * BEATS) begin
+        fail($sformatf("%s: no land_valid in pair %0d after which it could be held, within %0d cycles", what, pair, 3 * BEATS));
+        return;
+      end
+    end
+    hold_and_redetect(held, what);
+  endtask
+
+  task automatic long_commands(input int first_allocation, input int part);
+    int held;
+    while (allocations < first_allocation + part) @(posedge core_clk);
+    for (int p = 0; p < 2; p++) begin
+      hold_at_next_land(p, $sformatf("hold of pair %0d for the one-pair part", p), held);
+      $display("core cycle %0d: pair %0d held for the one-pair part", cyc, p);
+      redetect_loop_on = 1'b1;
+      fork
+        redetect_loop();
+      join_none
+      while (allocations < first_allocation + (p + 2) * part) @(posedge core_clk);
+      redetect_loop_stop();
+      wait_iteration_end();
+      command(OP_RELEASE, p, 1'b0, $sformatf("release of pair %0d after the one-pair part", p));
+    end
+    while (allocations < first_allocation + long_sectors - 2) begin
+      hold_at_next_land(-1, "hold of the pair of the latest landing", held);
+      $display("core cycle %0d: pair %0d held for one iteration", cyc, held);
+      wait_iteration_end();
+      command(OP_RELEASE, held, 1'b0, "release after one iteration");
+    end
+    long_commands_done = 1'b1;
+  endtask
+
+  task automatic test_long();
+    int now;
+    int next;
+    int change;
+    int first_allocation;
+    int lands;
+    int start;
+    int commits;
+    report_lands = 1'b1;
+    long_first_slot = sectors_made;
+    for (int i = 0; i < LONG_SLOTS; i++) void'(new_sector("long"));
+    now = free_slot();
+    sec_name[now] = "long0";
+    sec_offset[now] = 0;
+    default_coeff(now);
+    fill_samples(now, 1);
+    make_expect(now);
+    first_allocation = allocations;
+    lands = land_count;
+    commits = 0;
+    start = cyc;
+    fork
+      long_commands(first_allocation, long_sectors / 4);
+    join_none
+    queue_sector(now, -1, 0);
+
+    // each sector is made and queued while the one before is driven
+    for (int k = 1; k < long_sectors; k++) begin
+      next = free_slot();
+      if (next < 0) begin
+        fail("testbench: no free slot in the sector store");
+        break;
+      end
+      sec_name[next] = $sformatf("long%0d", k);
+      sec_offset[next] = sec_offset[now];
+      for (int i = 0; i < COEFFS; i++) sec_coeff[next][i] = sec_coeff[now][i];
+      change = random_range(0, 5);
+      if (change <= 1) sec_offset[next] = random_range(-64, 63);
+      if (change == 0) random_coeff(next);
+      fill_samples(next, 1);
+      make_expect(next);
+      queue_sector(next, -1, 0);
+      if (change <= 1) begin
+        commit_during(now, next);
+        commits++;
+      end else if (k % 2 == 0) begin
+        wait_beat(now, 4000);
+        check_model_status($sformatf("in the middle of sector %s", sec_name[now]));
+      end
+      while (!(drv_active && drv_sector == next)) @(posedge core_clk);
+      now = next;
+    end
+
+    wait_ingest_idle();
+    wait_lands(lands + long_sectors);
+    while (!long_commands_done) begin
+      @(posedge core_clk);
+      if (cyc - start > (long_sectors + 4) * 2 * BEATS) begin
+        fail("the command sequence of the long streams did not end");
+        break;
+      end
+    end
+    if (land_count - lands != long_sectors) fail($sformatf("%0d sectors landed out of %0d", land_count - lands, long_sectors));
+    hold_and_redetect(alloc_pair, "hold of the last sector of the long streams");
+    wait_iteration_end();
+    command(OP_RELEASE, alloc_pair, 1'b0, "release of the last sector of the long streams");
+    $display("long streams: %0d sectors with %0d commits in %0d cycles, worst align_cycles %0d",
+             long_sectors, commits, cyc - start, worst_align);
+  endtask
+
   // RUN
   int limit_us;
 
@@ -2588,12 +2824,13 @@ module rsb_tb;
     case (test_name)
       "workload": limit_us = 150;
       "commands": limit_us = 250;
-      "offsets": limit_us = 250;
+      "offsets": limit_us = 400;
       "zone": limit_us = 450;
       "bist": limit_us = 200;
       "ring": limit_us = 60;
       "parity": limit_us = 250;
       "abandon": limit_us = 550;
+      "long": limit_us = 12 * long_sectors + 500;
       default: limit_us = 160;
     endcase
     #(limit_us * 1000.0);
@@ -2610,6 +2847,7 @@ module rsb_tb;
     void'($value$plusargs("ring_trace_from=%d", ring_trace_from));
     void'($value$plusargs("ring_trace_to=%d", ring_trace_to));
     void'($value$plusargs("max_errors=%d", max_errors));
+    void'($value$plusargs("sectors=%d", long_sectors));
     if ($test$plusargs("synthetic_cases")) synthetic_cases = 1'b1;
     random_state = 32'h9e37_79b9 ^ 32'(seed * 7919);
     for (int i = 0; i < 16; i++) begin
@@ -2653,6 +2891,7 @@ module rsb_tb;
       "bist_fault": test_bist_fault();
       "parity": test_parity();
       "abandon": test_abandon();
+      "long": test_long();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(100);
