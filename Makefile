@@ -153,7 +153,7 @@ unit-%:
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_bench -j $(NUM_CORES)
 
-# Long sector streams (test=long), too long for the sign-off runs and for CI
+# Long sector streams (test=long), too long for the sign-off runs
 bench-long:
 	BUILD=$(BUILD) tests/long/run.sh
 
@@ -162,7 +162,7 @@ early-signoff: $(STAMPS)/place
 
 # CI
 # Run with make -k, so that one failing step still lets the independent ones run and report.
-ci: model-test unit-test fourstate bench-signoff place early-signoff check-floorplan test-floorplan-check \
+ci: model-test unit-test fourstate bench-signoff bench-long place early-signoff check-floorplan test-floorplan-check \
     test-cell-shares test-views-check test-eco
 
 clean-flow:

@@ -139,8 +139,8 @@ test=abandon       a first beat inside a sector: the abandoned sector never land
                    once its other beats arrive it lands with the formula's record.
 =================  ===================================================================================  ===========
 
-The run test=long is not one of the twelve, because it takes minutes. ``make bench-long`` builds the testbench with
-Verilator and runs it (tests/long/run.sh), and fails on anything but BENCH PASS. It streams 500 sectors back to
+The run test=long is not one of the twelve, because it takes minutes. ``make bench-long``, part of ``make ci``,
+builds the testbench with Verilator and runs it (tests/long/run.sh), and fails on anything but BENCH PASS. It streams 500 sectors back to
 back at one beat a cycle in four parts: alternating with no pair held, all into pair 1 while pair 0 is held and
 read again and again, the same with the pairs swapped, and then holding, reading once and releasing the pair of
 each next landing. A third of the sectors follow a commit about 2,000 cycles into the sector before, with a random

@@ -122,6 +122,7 @@ Open:
 
 The test command is `make ci`, which `.ci/run` calls after installing what is missing. It runs the model tests,
 the unit benches, the four-state check, `signoff run signoff/rsb.toml --only lock,design,bench,mutants,coverage`,
+the long sector stream (test=long, 500 sectors back to back),
 the flow through global placement with its checks and mode reports, `signoff run --early` on the placed database,
 the floorplan check, the hold-share check, the views checker and the ECO stage's tests (make test-eco), each with
 its failing-input test.
