@@ -2,10 +2,19 @@
 
 ## Unreleased
 
+- Capture scan_en delay: the delay cells go between the scan_en port and its input buffer, where each drives one
+  input. Behind the buffer the cell drove the root of the scan_en tree, and the func session's slew repair swapped it
+  for a BUFx2, so run mended_signoff missed capture hold by up to 83.7 ps before its ECO.
 - Run mended_signoff: `make signoff` of the mended RTL (commit 2148e0d, development build folder) reads SIGNOFF PASS
   with 28 checks and every own check passing, 331.9 / 56.0 ps of insertion and skew at SS and 228.7 / 31.1 ps at FF,
   worst setup +17.9 ps and hold +0.5 ps, IR drop 1.98% / 1.85% in the workload; its figures fill the README table,
   the integration notes and the IR maps.
+- Bench: the check that no land_valid comes before a sector's last beat runs at zone offsets +4, +20, +40 and -37
+  as well as +63 (test=offsets), and test=reset_ring puts a ring response out at edge r + 1, r + 2 and r + 3 of a
+  ring reset. The monitor fails a sector allocated to a pair that still has two sectors to land. test=long, run by
+  make bench-long in `make ci` and not by sign-off, streams 500 sectors back to back with commits and held pairs,
+  and passes in about five minutes. On the RTL before the mends of run realign_mend, the new offsets +4, +20 and +40
+  land during the pause, the response at r + 2 is lost, and test=long lands a sector 66 cycles after its last beat.
 - Fourth clock design (RSB specification, section Clock tree and insertion delay; review rows CR1 to CR8): a trunk
   of two BUFx24, a group driver behind each mux, 30 regions each fed from the mux cluster by its own BUFx24 with a
   tree rooted in the region, gate copies as leaf drivers, clock nets that drive no sink on M5 to M7, every core flop
