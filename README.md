@@ -124,10 +124,9 @@ Open:
 
 The test command is `make ci`, which `.ci/run` calls after installing what is missing. It runs the model tests,
 the unit benches, the four-state check, `signoff run signoff/rsb.toml --only lock,design,bench,mutants,coverage`,
-the long sector stream (test=long, 500 sectors back to back),
-the flow through global placement with its checks and mode reports, `signoff run --early` on the placed database,
-the floorplan check, the hold-share check, the views checker and the ECO stage's tests (make test-eco), each with
-its failing-input test.
+the long sector stream (make bench-long, 500 sectors back to back), the flow through global placement with its
+checks and mode reports, `signoff run --early` on the placed database, the floorplan check, the hold-share check,
+the views checker and the ECO stage's tests (make test-eco), each with its failing-input test.
 
 `make -k signoff SIGNOFF_FLAGS=--record` rebuilds everything from a clean checkout to GDS and the views, runs the
 whole sign-off command, the own checks and the pictures, and draws the IR maps. It takes between about 2.5 and 5.5
