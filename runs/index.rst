@@ -23,6 +23,7 @@ release_1_0            2d38d63      routed, GDS     6           +5.4 / 0 (SS)   
 clock_fourth           2d38d63      ECO check 2     6           +12.6 / 0 (SS)       +12.6 / 0          +0.0 (FF)   0           0 (sign-off)     8,786
 clean_fourth           2d38d63      routed, GDS     6           +14.9 / 0 (SS)       +14.9 / 0          +1.7 (FF)   0           0 (sign-off)     8,843
 mended_signoff         6ad7700      routed, GDS     6           +17.9 / 0 (SS)       +17.9 / 0          +0.5 (FF)   0           0 (sign-off)     8,998
+se_delay               6ad7700      routed, GDS     6           +11.5 / 0 (SS)       +11.5 / 0          +4.0 (FF)   0           0 (sign-off)     8,895
 =====================  ===========  ==============  ==========  ===================  =================  ==========  ==========  ===============  ================
 
 Routed rows give sign-off's slack after the ECO stage where a whole sign-off run exists (route_third), else the
@@ -47,3 +48,5 @@ tests them and the first layout of the mended RTL.
 mended_signoff (runs/mended_signoff.rst) is realign_mend's second build carried through the ECO and `make signoff`
 in the development build folder: SIGNOFF PASS with every own check passing; its slack is sign-off's and its cell
 area scripts/cell_shares.tcl's.
+se_delay (runs/mended_signoff.rst, Run se_delay) is the build of commit 1839ef2 with the bench of commit 2e4c186:
+SIGNOFF PASS with every own check passing.

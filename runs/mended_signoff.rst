@@ -122,3 +122,52 @@ Not checked here
 The run resumed a build folder across a session stop, so it is not a clean-checkout run. Its bench is that of
 commit 7d07e7b; the checks added later to test=offsets and test=reset_ring, and test=long, did not run in it. The
 design's own clock target of 320 ps insertion is missed (331.9 ps), within the 350 ps limit.
+
+Run se_delay
+------------
+
+Run se_delay is the build of commit 1839ef2, in which the capture session puts the scan_en delay cells between the
+port and its input buffer, merged with the bench checks of commit 2e4c186: `make NUM_CORES=6 -k signoff
+SIGNOFF_FLAGS=--record` in a copy of this run's build folder, so synthesis through the balance are this run's,
+and the mode sessions, routing and ECO are its own. The capture session added 5 delay cells (worst SE hold +18.4 ps
+at placement), and the func session's repair_design found no slew violation and resized nothing. The route left no
+marker.
+
+=============================  ===================================  ===================================
+ECO                            mended_signoff                       se_delay
+=============================  ===================================  ===================================
+check 1                        6 items miss; capture FF -83.7 ps    4 items miss; capture FF -10.5 ps
+                               at 818 SE pins                       (scan_in[16], 3 endpoints); func,
+                                                                    bist, shift FF -0.8 ps
+check 2                        1 item: capture FF -1.8 ps           1 item: func SS setup -0.6 ps
+check 3                        0 items miss                         0 items miss
+ECO hold cells                 1,409                                23
+=============================  ===================================  ===================================
+
+Round 1 of run se_delay stopped in the detailed route on DRT-1231 at net scan_en_leaf_net_20914835, and the
+routing step's second attempt routed the 706 nets within 3 um of it with no marker left.
+
+The run ended with exit status 0 at 10:58 UTC: **SIGNOFF PASS** (28 checks passed, bench 16 of 16 with the new
+checks, gatesim 24 of 24, mutants 29 of 30 and 20 of 20, coverage 99.87% / 99.82%), and every own check passed.
+runs/signoff.csv is this run's. The picture is its final database (runs/pictures/se_delay.png).
+
+================================  ===================================  ===================================
+figure                            mended_signoff                       se_delay
+================================  ===================================  ===================================
+worst setup                       +17.9 ps func and bist SS            +11.5 ps func and bist SS
+worst hold                        +0.5 ps capture FF                   +4.0 ps capture and shift FF
+SS insertion / skew               331.9 / 56.0 ps                      334.2 / 58.2 ps
+FF insertion / skew               228.7 / 31.1 ps                      231.6 / 33.8 ps
+clock slew TT, port skew SS       42.7 ps, 19.5 ps                     45.3 ps, 20.0 ps
+IR drop VDD / VSS, workload       1.98% / 1.85%                        2.01% / 1.85% (12.7 / 11.7 mV)
+IR drop at 1.25 x shift power     0.76% / 0.74%                        0.77% / 0.74%
+cells placed, cell area, util.    61,825; 8,997.7 um2; 53.9%           60,450; 8,894.5 um2; 53.7%
+hold cells                        2,609, 221.0 um2 (2.5%)              1,226, 115.7 um2 (1.3%)
+SLVT share                        9.2%                                 9.4%
+worst link hold SS / FF           +33.8 / +8.3 ps                      +33.1 / +7.6 ps
+shift simulation                  0 mismatches (broken: 2,533)         0 mismatches (broken: 2,633)
+wire                              645,792 um                           645,542 um
+================================  ===================================  ===================================
+
+The README table keeps run mended_signoff's figures, since that record was written first; run se_delay is the
+build of the flow and bench on main. Neither run is a clean-checkout run.

@@ -16,16 +16,16 @@ rsb,bench_access_rate_m9_milli,666
 rsb,bench_align_cycles,32
 rsb,bench_first_sample_cycles,2
 rsb,bench_iteration_cycles,9216
-rsb,cell_area_um2,8997.73
+rsb,cell_area_um2,8894.47
 rsb,core_area_um2,94787.1
 rsb,die_area_um2,97520.7
 rsb,excepted_endpoints,494
 rsb,exceptions,28
-rsb,hold_slack_ns,0.000501
+rsb,hold_slack_ns,0.004028
 rsb,max_delays_ns,1
 rsb,period_ns,1
-rsb,power_mw,91.7109
-rsb,setup_slack_ns,0.017851
+rsb,power_mw,91.7176
+rsb,setup_slack_ns,0.011499
 rsb,synth_cells,57846
 rsb,timed_endpoints,90683
-rsb,wire_length_um,645792
+rsb,wire_length_um,645542

@@ -2,6 +2,9 @@
 
 ## Unreleased
 
+- Run se_delay: the build of the scan_en delay change with the new bench checks reads SIGNOFF PASS with 28 checks
+  and every own check passing (setup +11.5 ps, hold +4.0 ps, 334.2 / 58.2 ps at SS, 23 ECO hold cells); its
+  figures are in runs/signoff.csv.
 - Capture scan_en delay: the delay cells go between the scan_en port and its input buffer, where each drives one
   input. Behind the buffer the cell drove the root of the scan_en tree, and the func session's slew repair swapped it
   for a BUFx2, so run mended_signoff missed capture hold by up to 83.7 ps before its ECO.

@@ -19,7 +19,7 @@ runs/pictures/mended_signoff_clock.png shows the clock sinks by arrival at SS.
 **Release 1.0** is commit d7b18d6 (runs/release_1_0.rst). Its sign-off read SIGNOFF PASS, but it was not signed
 off in full: its core_clk insertion at SS was 394.6 ps against 350 ps.
 
-**Run mended_signoff** is the latest whole run, and the first of the mended RTL: four faults seen at the ports
+**Run mended_signoff** is the first whole run of the mended RTL: four faults seen at the ports
 (sectors cut short in consecutive cycles gave wrong aligned data and false lands, realign never caught up a lag
 behind ingest in the same pair, a sector could land before its last beat, and a ring reset dropped the frame
 sampled at r + 2) are mended in the RTL of commit 6ad7700 (run realign_mend), each with a bench test that fails on
@@ -28,12 +28,14 @@ build folder, taken up across a session stop. It reads **SIGNOFF PASS** (28 chec
 and every own check passes: 331.9 / 56.0 ps of insertion and skew at SS and 228.7 / 31.1 ps at FF. Its figures fill
 the table below. It was not run from a clean checkout, so it is not marked as a release.
 
-**Since run mended_signoff** (main): the capture session's scan_en delay cells sit between the port and its input
-buffer (commit 1839ef2). Behind the buffer, the func session's slew repair had swapped the delay cell for a BUFx2,
-and run mended_signoff needed 1,403 ECO delay cells at the scan_en leaves. The bench gained checks of the early land
-at offsets +4, +20, +40 and -37, a ring response put out at r + 1, r + 2 and r + 3 of a ring reset, and test=long
-(500 sectors back to back, in `make ci`). The build of this flow (run se_delay, runs/mended_signoff.rst) passed
-every slack item at its third ECO check; its whole sign-off is recorded there as far as it ran.
+**Run se_delay** is the build of main's flow and bench, and also reads **SIGNOFF PASS** (28 checks) with every own
+check passing (runs/mended_signoff.rst, Run se_delay). Its capture session puts the scan_en delay cells between the
+port and its input buffer (commit 1839ef2). Behind the buffer, the func session's slew repair had swapped the delay
+cell for a BUFx2, and run mended_signoff needed 1,409 ECO delay cells, against 23 here. Its bench adds checks of
+the early land at offsets +4, +20, +40 and -37 and of a ring response put out at r + 1, r + 2 and r + 3 of a ring
+reset, and test=long (500 sectors back to back, in `make ci`, not a sign-off run) passes. Its main figures: setup
++11.5 ps, hold +4.0 ps, 334.2 / 58.2 ps at SS and 231.6 / 33.8 ps at FF, IR 2.01% / 1.85%, 1.3% hold cells.
+runs/signoff.csv holds its figures; the table below keeps those of run mended_signoff.
 
 **RTL freeze** was declared at commit 2d38d63 (runs/rtl_freeze.rst): 57,336 cells and 49,049.7 um2 after synthesis
 as ORFS's Yosys report counts them, and the outline from 53% utilization at an aspect ratio of 1.5: core
@@ -94,15 +96,11 @@ Closed:
   both workloads. signoff/pending is empty.
 
 Open:
-- No release 1.1 is marked: run mended_signoff was taken up in the development build folder across a session stop,
-  not run from a clean checkout, and its flow is that of commit 44fbf8a. Main's flow (commit 1839ef2, scan_en delay
-  cells ahead of the input buffer) was built as run se_delay, whose state runs/mended_signoff.rst gives; its
-  figures do not replace those above. The bench checks added after commit 7d07e7b ran in run se_delay and in a
-  bench-only sign-off run, not in run mended_signoff.
+- No release 1.1 is marked: runs mended_signoff and se_delay both took up a development build folder (se_delay
+  a copy of mended_signoff's, from the mode sessions on), and neither ran from a clean checkout. A clean-checkout
+  `make signoff` of main is the next run.
 - The design's own clock targets of 320 ps insertion and 60 ps skew: run mended_signoff reads 331.9 ps and 56.0 ps
-  at SS.
-- Run mended_signoff's capture hold at FF passes by 0.5 ps, after 1,403 ECO delay cells at the scan_en leaves
-  (cause and mend in runs/mended_signoff.rst).
+  at SS, run se_delay 334.2 ps and 58.2 ps.
 - The ends of the logic band stay sparsely filled: placement regions for ingest and the detector port stop the
   global placer (GPL-0301), so only the bank-port registers are held, by a FIRM seed.
 - The ECO stops on any failed routing, lvs or parasitics item and fails on any routing marker. Its routing step
