@@ -35,7 +35,7 @@ fresh  = test -f $(1) && test "$$($(call key,$(2)))" = "$$(cat $@ 2>/dev/null)"
 seal   = $(call key,$(1)) > $@
 
 .PHONY: all synth synth-count floorplan place reports check-place check-floorplan test-floorplan-check test-cell-shares \
-        test-flow-faults model-test fourstate unit-test bench-signoff bench-long early-signoff ci clean-flow FORCE
+        test-flow-faults model-test fourstate unit-test bench-signoff bench-long bench-zone-walk early-signoff ci clean-flow FORCE
 all: place
 
 $(STAMPS) $(REPORTS) $(BUILD)/logs:
@@ -157,12 +157,17 @@ bench-signoff:
 bench-long:
 	BUILD=$(BUILD) tests/long/run.sh
 
+# Zone walk: a zone change in each of 40 back-to-back sectors into one pair while the other is held, for the worst
+# land latency (not one of the sign-off bench's tests)
+bench-zone-walk:
+	BUILD=$(BUILD) tests/zone_walk/run.sh
+
 early-signoff: $(STAMPS)/place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.odb --out $(BUILD)/signoff_early -j $(NUM_CORES)
 
 # CI
 # Run with make -k, so that one failing step still lets the independent ones run and report.
-ci: model-test unit-test fourstate bench-signoff bench-long place early-signoff check-floorplan test-floorplan-check \
+ci: model-test unit-test fourstate bench-signoff bench-long bench-zone-walk place early-signoff check-floorplan test-floorplan-check \
     test-cell-shares test-views-check test-eco
 
 clean-flow:

@@ -110,6 +110,101 @@ The port registers lie within 19.5 ps of their mean at SS, 13.6 ps at TT and 10.
 clean_fourth the sign-off command's arrivals came out some 8 ps below those of scripts/clock_report.tcl at SS. This
 run was not compared, the reason was not looked into, and the front end should take the sign-off command's means.
 
+Port budgets
+============
+
+Delays are minimum and maximum, in ns, outside the block, as the constraints of each mode set them. The port
+timing table of the RSB interface gives the maxima with their clocks; this table adds the minima, what each delay
+counts from, and the driver. Every output drives 10 fF.
+
+==========================  ====================  ==============  ==============  =============  ====================
+ports                       modes                 input (ns)      output (ns)     counted from   driver
+==========================  ====================  ==============  ==============  =============  ====================
+core_clk, ring_clk,         all                   clock           -               -              BUFx4_ASAP7_75t_R
+scan_clk_0..2
+core_rst_n                  all                   asynchronous;   -               -              BUFx2_ASAP7_75t_R
+                                                  at most 1.0 to
+                                                  its
+                                                  synchronizer
+ing_*                       all                   0.0 / 0.4       -               mean arrival   BUFx2_ASAP7_75t_R
+det_*, cmd_*, land_*        all                   0.0 / 0.5       0.0 / 0.5       mean arrival   BUFx2_ASAP7_75t_R
+ring_*, ring_rst_n          func, bist, capture   0.0 / 4.5       0.0 / 4.5       clock pin      BUFx2_ASAP7_75t_R
+ring_*, ring_rst_n          shift                 0.0 / 2.0       0.0 / 2.0       clock pin      BUFx2_ASAP7_75t_R
+scan_in, scan_out           shift, capture        0.0 / 2.0       0.0 / 2.0       clock pin      BUFx2_ASAP7_75t_R
+scan_en                     capture               0.0 / 2.0       -               clock pin      BUFx2_ASAP7_75t_R
+scan_en, test_mode          shift                 held at 1       -               -              BUFx2_ASAP7_75t_R
+test_mode                   capture               held at 1       -               -              BUFx2_ASAP7_75t_R
+scan_en, test_mode          func, bist            held at 0       -               -              -
+scan_in, scan_out           func, bist            not timed       not timed       -              BUFx2_ASAP7_75t_R
+==========================  ====================  ==============  ==============  =============  ====================
+
+"Mean arrival" is the mean clock arrival at the port registers (section Clocks), and "clock pin" the edge at the
+clock port. In func and bist, test_mode = 0 gates scan_in and holds scan_out at 0. In shift the ingest ports count
+from scan_clk_0, the detector and command ports from scan_clk_2, the ring ports from scan_clk_1, and each chain's
+scan_in and scan_out from its group's clock. In capture every port counts from scan_clk_0. In shift no ring word
+is sampled, so the setup check from ring_in_valid, ring_in_frame and ring_node_id to the flops' D pins is left out
+there; their hold check stays.
+
+Resets and the ring
+===================
+
+core_rst_n and ring_rst_n are active low and asynchronous, and the clock of each domain must run during its reset.
+At power-up both resets are asserted together, with both clocks running. A ring node that has not been reset can
+hold a request with random register and data. The core answers a request that starts within 48 core cycles after
+the end of its reset with nack 2 and does not execute it, but it executes one that starts later. The ring node's
+reset takes effect three ring edges after the first edge at which ring_rst_n is sampled low, at most about 40 ns
+after it is asserted, so with both resets asserted together such a request starts during the core's reset or
+within that window.
+
+The cycle-exact rules of each reset, and what each one leaves running, are in the RSB interface, section Resets;
+the frame layout, operations and nack codes of the register ring in its sections Ports and Ring. ring_node_id is a
+static strap at chip level. Firmware sends a request to this node only after the response to the previous one.
+
+Memory BIST
+===========
+
+BIST runs March C- on all 14 macros in parallel at core speed, in 20,480 core cycles, under control of the ring.
+Its rules are in the RSB interface, section BIST, and its registers in section Registers. The SoC test follows
+these steps:
+
+1. Optionally write BIST_INJECT (0x07) with the macros whose comparators are to be seen failing.
+2. Write COMMAND (0x02) with bist_start (bit 1) set, and read STATUS (0x03). bist_refused (bit 3) means that the
+   start was refused, and bist_running (bit 1) that BIST runs. While it runs, cmd_ready is low and ingest beats
+   are dropped, and every stored record is lost.
+3. Read STATUS until bist_done (bit 2) is set. bist_pass (bit 4) is then valid, and BIST_FAIL (0x06) has bit m
+   set for each failing macro index m: 3 x slot + bank for the sample macros, 12 and 13 for the timing macros of
+   pair 0 and pair 1 (RSB interface, section Registers). The instance of each index is in the RSB specification,
+   section Data organization.
+4. Write BIST_INJECT back to 0 before a run that must pass.
+
+BIST passes on the final netlist of run mended_signoff: the sign-off gatesim check runs test=bist on it from four
+initial states (three random and all ones), and each passes. That test runs BIST clean, with injection at every
+comparator, and with two planted stuck macro cells, each named by its BIST_FAIL bit alone.
+
+Scan test
+=========
+
+The block has 24 chains in three scan groups. Chain c runs from scan_in[c] to scan_out[c] and belongs to group
+c / 8, which shifts on scan_clk_(c / 8); no chain crosses groups. In run mended_signoff the chains hold 9,311 scan
+flops, 3,111, 3,099 and 3,101 in groups 0, 1 and 2, and 387 to 390 flops each.
+
+The scan stage writes the chain and group description (scan_chains.json; rsb_scan.json among the hand-off views).
+For each group it gives the shift clock, the flop count, the chains and the clock roots. For each chain it gives
+the group, the clock, the scan_in and scan_out ports, the length, and every flop in shift order from scan_in, each
+with the parity of the inversions from scan_in to the flop and from the flop to scan_out (0 or 1; a link from QN
+inverts once, and once more at each inverter on it). It also repeats the test protocol.
+
+The test controller follows the protocol of the RSB specification, section Clocks, scan and clock gating: test_mode
+set with core_clk and ring_clk stopped, shift at 200 MHz on the three staggered clocks, scan_en changed only while
+all three are stopped low, and capture pulses on scan_clk_0 at 100 MHz. A group's scan_in may change once its clock
+has risen, and its scan_out is valid before its next rising edge. One load takes about 2 us. The SRAM chip enables
+are held low while scan_en = 1, so shift makes no macro access.
+
+The staggered shift simulation (tests/scan/run.sh) passes through every chain on the final netlist of run
+mended_signoff: 24 chains, 9,311 flops, 27,933 bits compared, 0 mismatches. It also runs one load with scan_en
+falling while scan_clk_0 and scan_clk_1 are high, which must fail and does (2,533 mismatches), because group 2's
+root then switches from the low scan_clk_2 to the high scan_clk_0 and takes one edge too many.
+
 Power and IR drop
 =================
 

@@ -476,16 +476,20 @@ write to a later read of the same word              1        write in the macro 
 command response                                    3        port register, decision, response register
 first sample after redetect (limit 7)               3        head held in the detector port's output buffer
 realign datapath                                    about 8  select, multiply, two adder stages, round, parity
-last ingest beat to land_valid (limit 64)           15-46    below
+last ingest beat to land_valid (limit 64)           15-47    below
 ==================================================  =======  ====================================================
 
-Realign writes a sector's last word only after the edge that takes its last beat. With the record already
-written, as at d of 4 or more, the land follows that edge by the last word's read (4), the datapath (8), the write
-(2) and the land pulse (1), 15 cycles. At d = -64 the last 64 positions get no sample and are finished after the
-last beat, about 15 words more. A commit while ingest fills the same pair leaves realign behind by the coefficient
-load at the start of the new generation, and realign makes that up at 11/12 of a word a cycle within the sector.
-The testbench reports each run's worst case as align_cycles. Over all bench runs, with zone changes while the
-other pair is held among them, the worst is 46 cycles (test=zone), and the workload gives 32 (run realign_mend).
+Realign writes a sector's last word only after the edge that takes its last beat. With the record already written,
+as at d of 4 or more, the land follows that edge by the last word's read (4), the datapath (8), the write (2) and
+the land pulse (1), 15 cycles. At d = -64 the last 64 positions get no sample and are finished after the last beat,
+about 15 words more. A commit while ingest fills the same pair leaves realign behind by the coefficient load at the
+start of the new generation, and realign makes that up at 11/12 of a word a cycle within the sector. The testbench
+reports each run's worst case as align_cycles. The worst case measured is 47 cycles, in the zone walk (make
+bench-zone-walk): after a core reset one sector into pair 0, held once it lands, then 40 sectors back to back into
+pair 1 at one beat a cycle, each but the last with a zone change at a random beat (an offset from -64 to +63, in one
+of three with a new near-pass-through coefficient set, then a commit). Seeds 36, 70 and 80 of seeds 1 to 80 give 47,
+each in a sector at d = -64. Over the sign-off bench runs the worst is 46 cycles (test=zone), test=long gives 46,
+and the workload 32 (run realign_mend).
 
 Budgets
 =======

@@ -149,6 +149,18 @@ join a pair that still has two sectors to land, and STATUS read over the ring mu
 records, and the last sector, are read against the formula. It passes in about five minutes (56 s to build without
 C++ optimization, 255 s to run 4.6 million core cycles), with align_cycles at most 46 and 168 commits.
 
+The zone walk is not one of the twelve either. ``make bench-zone-walk``, part of ``make ci``, puts test=zone_walk
+(tests/zone_walk/zone_walk.svh) into a copy of the testbench, builds it with Verilator and runs six seeds side by
+side (tests/zone_walk/run.sh), and fails unless each ends with BENCH PASS. After a core reset one sector goes into
+pair 0, which is held once it lands. Then 40 sectors go back to back into pair 1 at one beat a cycle, and in each
+but the last, at a random beat, the next sector's offset is staged at random from -64 to +63 (the ends included),
+with a new near-pass-through coefficient set in one of three, and committed. Every sector must land within 64
+cycles of its last beat, and the last sector is then held and read against the formula. It gives the worst land latency measured:
+over seeds 1 to 80, 47 cycles, at seeds 36, 70 and 80, each in a sector at d = -64 (seeds 1, 2 and 3 give 45, 45
+and 43). The default seeds are 1, 2, 3, 36, 70 and 80. On the RTL of commit 2d38d63, before the realign mends, it
+fails at seeds 1 and 36: from the third sector of the walk on, sectors have not landed 64 cycles after their last
+beat.
+
 Coverage
 ========
 

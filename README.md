@@ -53,7 +53,7 @@ that counted the figure. Own checks ran in its `make signoff`, the rest is its w
 |---|---|---|---|
 | cells | 48,000 planned (locked bar 96,000) | 57,846 after synthesis (sign-off count); 61,825 standard cells routed, taps and fill left out | sign-off size; scripts/cell_shares.tcl |
 | TAPS | 6 to 10, nearest 48,000 cells | 6 (8 taps gave 66,875 cells, run synth_taps) | Yosys |
-| align after the last ingest beat | 64 cycles | 32 in the workload, 46 at worst over all bench runs (test=zone, zone changes while the other pair is held); test=long, 500 sectors back to back, at most 46 | sign-off bench; make bench-long |
+| align after the last ingest beat | 64 cycles | 47 at worst measured (zone walk: a zone change in each of 40 back-to-back sectors into one pair while the other is held; seeds 36, 70 and 80 of 1 to 80); 46 over the sign-off bench runs (test=zone) and in test=long (500 sectors back to back); 32 in the workload | make bench-zone-walk; sign-off bench; make bench-long |
 | detector iteration | 9,216 cycles | 9,216 | sign-off bench |
 | first sample after redetect | 7 cycles | 2 | sign-off bench |
 | bench runs, gate-level runs | all pass | 16 of 16 bench items, 24 of 24 gatesim items (BIST with planted stuck cells among them) | sign-off bench, gatesim |
@@ -120,11 +120,12 @@ Open:
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls after installing what is missing. It runs the model tests,
-the unit benches, the four-state check, `signoff run signoff/rsb.toml --only lock,design,bench,mutants,coverage`,
-the long sector stream (make bench-long, 500 sectors back to back), the flow through global placement with its
-checks and mode reports, `signoff run --early` on the placed database, the floorplan check, the hold-share check,
-the views checker and the ECO stage's tests (make test-eco), each with its failing-input test.
+The test command is `make ci`, which `.ci/run` calls after installing what is missing. It runs the model tests, the
+unit benches, the four-state check, `signoff run signoff/rsb.toml --only lock,design,bench,mutants,coverage`, the
+long sector stream (make bench-long, 500 sectors back to back), the zone walk (make bench-zone-walk, 40 sectors with
+a zone change in each), the flow through global placement with its checks and mode reports, `signoff run --early` on
+the placed database, the floorplan check, the hold-share check, the views checker and the ECO stage's tests (make
+test-eco), each with its failing-input test.
 
 `make -k signoff SIGNOFF_FLAGS=--record` rebuilds everything from a clean checkout to GDS and the views, runs the
 whole sign-off command, the own checks and the pictures, and draws the IR maps. It takes between about 2.5 and 5.5
