@@ -156,9 +156,9 @@ reset takes effect three ring edges after the first edge at which ring_rst_n is 
 after it is asserted, so with both resets asserted together such a request starts during the core's reset or
 within that window.
 
-The cycle-exact rules of each reset, and what each one leaves running, are in the RSB interface, section Resets;
-the frame layout, operations and nack codes of the register ring in its sections Ports and Ring. ring_node_id is a
-static strap at chip level. Firmware sends a request to this node only after the response to the previous one.
+The cycle-exact rules of each reset, and what each one leaves running, are in the RSB interface, section Resets.
+The register ring's frame layout, nack codes and request rules, and the ring_node_id strap, are in its sections
+Ports and Ring.
 
 Memory BIST
 ===========
