@@ -8,8 +8,8 @@ test on three staggered shift clocks. These notes give what the SoC needs to pla
 Ports, registers and cycle rules are in the RSB interface, and the floorplan and clocking in the RSB
 specification.
 
-The block is not signed off yet. Figures marked with a run name are from that run and will be replaced by those
-of the final run.
+The figures are those of release 1.1 (run release_1_1, runs/release_1_1.rst: `make signoff` of commit 0a37da5 from
+a clean checkout, SIGNOFF PASS), except where a sentence names another run.
 
 Outline and pins
 ================
@@ -77,19 +77,18 @@ Every clock port is timed with a BUFx4_ASAP7_75t_R driver. The core ports are ti
 arrival at their registers, so the front end and the detector balance their own trees to that arrival. The ring and
 scan ports are timed against the clock pin.
 
-The target is at most 350 ps of core_clk insertion delay and 80 ps of skew. The figures below are those of run
-mended_signoff (runs/mended_signoff.rst; RTL of commit 6ad7700, flow scripts of commit 44fbf8a) on its final
-extraction: min and max over every core_clk sink (flops and macro clock pins) from scripts/clock_report.tcl, and the
-mean over the 178 core port registers from the sign-off command's clocks check. TT has no own-check figure, since
-the report runs at SS and FF only.
+The target is at most 350 ps of core_clk insertion delay and 80 ps of skew. The figures below are those of release
+1.1 on its final extraction: min and max over every core_clk sink (flops and macro clock pins) from
+scripts/clock_report.tcl, and the mean over the 178 core port registers from the sign-off command's clocks check. TT
+has no own-check figure, since the report runs at SS and FF only.
 
 ======  ===================  =================  =================  ==================  ==============================
 corner  mean at port         min (ps)           max (ps)           skew (ps)           run
         registers (ps)
 ======  ===================  =================  =================  ==================  ==============================
-SS      285.5                275.9              331.9              56.0                mended_signoff
-TT      228.2                not measured       not measured       not measured        mended_signoff (mean)
-FF      198.6                197.7              228.7              31.1                mended_signoff
+SS      286.2                276.0              334.2              58.2                release_1_1
+TT      228.9                not measured       not measured       not measured        release_1_1 (mean)
+FF      199.3                197.8              231.6              33.8                release_1_1
 ======  ===================  =================  =================  ==================  ==============================
 
 By group, with the part from the core_clk pin to the group mux output (root to mux) and the rest (mux to leaf),
@@ -98,17 +97,17 @@ min / mean / max in ps (mux to leaf as mean only):
 ======  ===========  =======================  ===========  ===========
 corner  group        insertion                root to mux  mux to leaf
 ======  ===========  =======================  ===========  ===========
-SS      core_clk_g0  275.9 / 307.9 / 330.9    115.4        192.5
-SS      core_clk_g1  283.1 / 309.7 / 331.9    115.6        194.1
-SS      core_clk_g2  281.8 / 307.5 / 327.8    115.6        191.8
-FF      core_clk_g0  197.7 / 213.8 / 226.6    83.1         130.7
-FF      core_clk_g1  199.0 / 214.3 / 228.7    83.2         131.1
-FF      core_clk_g2  199.8 / 213.1 / 228.5    83.2         129.9
+SS      core_clk_g0  276.0 / 308.8 / 333.1    115.7        193.1
+SS      core_clk_g1  285.7 / 310.8 / 334.2    115.8        195.0
+SS      core_clk_g2  282.0 / 307.8 / 328.3    115.9        191.9
+FF      core_clk_g0  197.8 / 214.5 / 228.9    83.3         131.2
+FF      core_clk_g1  199.0 / 215.6 / 231.6    83.4         132.2
+FF      core_clk_g2  199.9 / 213.4 / 229.0    83.5         130.0
 ======  ===========  =======================  ===========  ===========
 
-The port registers lie within 19.5 ps of their mean at SS, 13.6 ps at TT and 10.3 ps at FF (limit 50 ps). In run
-clean_fourth the sign-off command's arrivals came out some 8 ps below those of scripts/clock_report.tcl at SS. This
-run was not compared, the reason was not looked into, and the front end should take the sign-off command's means.
+The port registers lie within 20.0 ps of their mean at SS, 14.1 ps at TT and 10.7 ps at FF (limit 50 ps). The
+sign-off command's arrivals and those of scripts/clock_report.tcl were not compared for this run, and the front end
+should take the sign-off command's means.
 
 Port budgets
 ============
@@ -177,7 +176,7 @@ these steps:
    section Data organization.
 4. Write BIST_INJECT back to 0 before a run that must pass.
 
-BIST passes on the final netlist of run mended_signoff: the sign-off gatesim check runs test=bist on it from four
+BIST passes on the final netlist of release 1.1: the sign-off gatesim check runs test=bist on it from four
 initial states (three random and all ones), and each passes. That test runs BIST clean, with injection at every
 comparator, and with two planted stuck macro cells, each named by its BIST_FAIL bit alone.
 
@@ -185,7 +184,7 @@ Scan test
 =========
 
 The block has 24 chains in three scan groups. Chain c runs from scan_in[c] to scan_out[c] and belongs to group
-c / 8, which shifts on scan_clk_(c / 8); no chain crosses groups. In run mended_signoff the chains hold 9,311 scan
+c / 8, which shifts on scan_clk_(c / 8); no chain crosses groups. In release 1.1 the chains hold 9,311 scan
 flops, 3,111, 3,099 and 3,101 in groups 0, 1 and 2, and 387 to 390 flops each.
 
 The scan stage writes the chain and group description (scan_chains.json; rsb_scan.json among the hand-off views).
@@ -200,9 +199,9 @@ all three are stopped low, and capture pulses on scan_clk_0 at 100 MHz. A group'
 has risen, and its scan_out is valid before its next rising edge. One load takes about 2 us. The SRAM chip enables
 are held low while scan_en = 1, so shift makes no macro access.
 
-The staggered shift simulation (tests/scan/run.sh) passes through every chain on the final netlist of run
-mended_signoff: 24 chains, 9,311 flops, 27,933 bits compared, 0 mismatches. It also runs one load with scan_en
-falling while scan_clk_0 and scan_clk_1 are high, which must fail and does (2,533 mismatches), because group 2's
+The staggered shift simulation (tests/scan/run.sh) passes through every chain on the final netlist of release
+1.1: 24 chains, 9,311 flops, 27,933 bits compared, 0 mismatches. It also runs one load with scan_en falling while
+scan_clk_0 and scan_clk_1 are high, which must fail and does (2,633 mismatches), because group 2's
 root then switches from the low scan_clk_2 to the high scan_clk_0 and takes one edge too many.
 
 Power and IR drop
@@ -213,17 +212,18 @@ All figures are at SS, 0.63 V, 100 C. The macro figures are estimates (see below
 ================================  ==========================================  ====================  =================
 case                              figure                                      run                   limit
 ================================  ==========================================  ====================  =================
-workload power                    91.71 mW                                    mended_signoff
-shift power, random chain data    21.34 mW, no SRAM access                    mended_signoff
-leakage (in the workload figure)  2.83 mW                                     mended_signoff
-workload IR drop                  VDD 1.98% (12.5 mV), VSS 1.85% (11.7 mV)    mended_signoff        2.4%
-shift IR drop at 1.25 x power     VDD 0.76%, VSS 0.74%                        mended_signoff        3%
-shift IR drop at its own power    VDD 0.61% (3.85 mV), VSS 0.59% (3.75 mV)    mended_signoff
+workload power                    91.72 mW                                    release_1_1
+shift power, random chain data    21.35 mW, no SRAM access                    release_1_1
+leakage (in the workload figure)  2.83 mW                                     release_1_1
+workload IR drop                  VDD 2.01% (12.7 mV), VSS 1.85% (11.7 mV)    release_1_1           2.4%
+shift IR drop at 1.25 x power     VDD 0.77%, VSS 0.74%                        release_1_1           3%
+shift IR drop at its own power    VDD 0.62% (3.88 mV), VSS 0.59% (3.75 mV)    release_1_1
 ================================  ==========================================  ====================  =================
 
 The drop limit is 3% per rail at 1.25 times the larger of the workload and shift power, which is 2.4% at the
 workload's own power. It is the block's share, and the drop of the SoC grid above the M9 straps adds to it. The
-workload's worst drop, on both rails, lies at a region driver in the clock mux cluster (199.4, 44.6 um). BIST is
+workload's worst drop, on both rails, lies at region driver core_clk_g1_region_3 in the clock mux cluster (199.4,
+44.6 um on VDD and 199.4, 44.8 um on VSS). BIST is
 not an IR case of the targets. It accesses all 14 macros every cycle, about 38 mW in the macros alone, so its
 drop is larger than the workload's.
 

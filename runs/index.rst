@@ -24,6 +24,7 @@ clock_fourth           2d38d63      ECO check 2     6           +12.6 / 0 (SS)  
 clean_fourth           2d38d63      routed, GDS     6           +14.9 / 0 (SS)       +14.9 / 0          +1.7 (FF)   0           0 (sign-off)     8,843
 mended_signoff         6ad7700      routed, GDS     6           +17.9 / 0 (SS)       +17.9 / 0          +0.5 (FF)   0           0 (sign-off)     8,998
 se_delay               6ad7700      routed, GDS     6           +11.5 / 0 (SS)       +11.5 / 0          +4.0 (FF)   0           0 (sign-off)     8,895
+release_1_1            6ad7700      routed, GDS     6           +11.5 / 0 (SS)       +11.5 / 0          +4.0 (FF)   0           0 (sign-off)     8,895
 =====================  ===========  ==============  ==========  ===================  =================  ==========  ==========  ===============  ================
 
 Routed rows give sign-off's slack after the ECO stage where a whole sign-off run exists (route_third), else the
@@ -50,3 +51,5 @@ in the development build folder: SIGNOFF PASS with every own check passing; its 
 area scripts/cell_shares.tcl's.
 se_delay (runs/mended_signoff.rst, Run se_delay) is the build of commit 1839ef2 with the bench of commit 2e4c186:
 SIGNOFF PASS with every own check passing.
+release_1_1 (runs/release_1_1.rst) is release 1.1: `make signoff` of commit 0a37da5 from a clean checkout, SIGNOFF
+PASS with every own check passing; its final DEF and netlist are byte for byte those of se_delay.

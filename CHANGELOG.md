@@ -2,14 +2,21 @@
 
 ## Unreleased
 
+- Release 1.1: `make signoff` of commit 0a37da5 from a clean checkout (run release_1_1) reads SIGNOFF PASS with 28
+  checks and every own check passing: setup +11.5 ps, hold +4.0 ps, 334.2 / 58.2 ps of insertion and skew at SS,
+  IR drop 2.01% / 1.85% in the workload. Its figures fill the README table, the integration notes, the IR maps and
+  runs/signoff.csv.
 - Integration notes: the sections Port budgets (minimum and maximum delays, what each counts from, drivers and the
   10 fF output load), Resets and the ring (with the power-up order of the two resets and its reason), Memory BIST
   and Scan test (the chain and group description, flop and chain counts, and the shift simulation and BIST results
-  on the final netlist) are back, with the figures of run mended_signoff.
+  on the final netlist) are back, with the figures of release 1.1.
 - Zone walk (make bench-zone-walk, in `make ci`): a zone change at a random beat of each of 40 back-to-back sectors
   into one pair while the other is held. Over seeds 1 to 80 the worst land latency is 47 cycles (seeds 36, 70 and
   80), one above the worst of the sign-off bench runs; the RSB specification's land latency range is now 15-47.
   On the RTL before the realign mends the zone walk fails.
+
+## 1.1 (commit 0a37da5)
+
 - Run se_delay: the build of the scan_en delay change with the new bench checks reads SIGNOFF PASS with 28 checks
   and every own check passing (setup +11.5 ps, hold +4.0 ps, 334.2 / 58.2 ps at SS, 23 ECO hold cells); its
   figures are in runs/signoff.csv.

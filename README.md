@@ -2,40 +2,32 @@
 
 The RSB holds both readers' samples of the latest sectors of a TDMR read channel, realigns reader B to reader A with
 a 6-tap fractional-delay filter, and lets the detector reread a failed sector once per iteration while later sectors
-keep landing. It is one flat block in ASAP7 at 1.0 GHz, with about 58,000 standard cells after synthesis (61,825
-routed after scan, the clock tree, repair and the ECO, run mended_signoff), twelve fakeram7_2048x39 sample macros and
+keep landing. It is one flat block in ASAP7 at 1.0 GHz, with about 58,000 standard cells after synthesis (60,450
+routed after scan, the clock tree, repair and the ECO, release 1.1), twelve fakeram7_2048x39 sample macros and
 two fakeram_256x64 timing macros, staggered-shift scan in 24 chains and three groups, and a March C- memory BIST. The
 specification is doc/plan.rst (with the floorplan and clocking) and doc/interface.rst (ports, registers and every
-ordering rule); doc/design_review.rst and doc/test_plan.rst say what covers what.
+ordering rule); doc/design_review.rst and doc/test_plan.rst say what covers what, and doc/integration.rst what the
+SoC needs to place, feed, clock and test the block.
 
-![routed RSB](runs/pictures/mended_signoff.png)
+![routed RSB](runs/pictures/release_1_1.png)
 
-The picture is the final database of run mended_signoff (runs/mended_signoff.rst: `make signoff` of commit 2148e0d,
-RTL of commit 6ad7700, flow scripts of commit 44fbf8a), drawn by scripts/layout_picture.tcl: the macro row along
-the north edge labelled by slot, bank and pair, the cells coloured by unit, the bank ports in rows below the pin
-channels, realign and the coefficient bank in the middle of the band, and the central gap above it.
-runs/pictures/mended_signoff_clock.png shows the clock sinks by arrival at SS.
+The picture is the final database of release 1.1 (runs/release_1_1.rst), drawn by scripts/layout_picture.tcl: the
+macro row along the north edge labelled by slot, bank and pair, the cells coloured by unit, the bank ports in rows
+below the pin channels, realign and the coefficient bank in the middle of the band, and the central gap above it.
+runs/pictures/release_1_1_clock.png shows the clock sinks by arrival at SS.
 
-**Release 1.0** is commit d7b18d6 (runs/release_1_0.rst). Its sign-off read SIGNOFF PASS, but it was not signed
-off in full: its core_clk insertion at SS was 394.6 ps against 350 ps.
+**Release 1.1** is commit 0a37da5 (runs/release_1_1.rst): RTL of commit 6ad7700, bench of commit 2e4c186, flow
+scripts of commit 1839ef2. `make NUM_CORES=8 -k signoff SIGNOFF_FLAGS=--record` on a clean clone of it, with an
+empty build folder and an empty HOME, reads **SIGNOFF PASS** (28 checks passed, nothing open or failed), and every
+own check passes. Its figures fill the table below, the integration notes and the IR maps, and runs/signoff.csv is
+its record. The commits after 0a37da5 change only documents, records, the Makefile's ci target and the zone walk
+(tests/zone_walk), none of which `make signoff` runs.
 
-**Run mended_signoff** is the first whole run of the mended RTL: four faults seen at the ports
-(sectors cut short in consecutive cycles gave wrong aligned data and false lands, realign never caught up a lag
-behind ingest in the same pair, a sector could land before its last beat, and a ring reset dropped the frame
-sampled at r + 2) are mended in the RTL of commit 6ad7700 (run realign_mend), each with a bench test that fails on
-the old RTL. The run is `make NUM_CORES=8 -k signoff SIGNOFF_FLAGS=--record` of commit 2148e0d in the development
-build folder, taken up across a session stop. It reads **SIGNOFF PASS** (28 checks passed, nothing open or failed)
-and every own check passes: 331.9 / 56.0 ps of insertion and skew at SS and 228.7 / 31.1 ps at FF. Its figures fill
-the table below. It was not run from a clean checkout, so it is not marked as a release.
+**Release 1.0** is commit d7b18d6 (runs/release_1_0.rst), of the RTL before the mends of run realign_mend. Its
+sign-off read SIGNOFF PASS, but its core_clk insertion at SS was 394.6 ps against 350 ps.
 
-**Run se_delay** is the build of main's flow and bench, and also reads **SIGNOFF PASS** (28 checks) with every own
-check passing (runs/mended_signoff.rst, Run se_delay). Its capture session puts the scan_en delay cells between the
-port and its input buffer (commit 1839ef2). Behind the buffer, the func session's slew repair had swapped the delay
-cell for a BUFx2, and run mended_signoff needed 1,409 ECO delay cells, against 23 here. Its bench adds checks of
-the early land at offsets +4, +20, +40 and -37 and of a ring response put out at r + 1, r + 2 and r + 3 of a ring
-reset, and test=long (500 sectors back to back, in `make ci`, not a sign-off run) passes. Its main figures: setup
-+11.5 ps, hold +4.0 ps, 334.2 / 58.2 ps at SS and 231.6 / 33.8 ps at FF, IR 2.01% / 1.85%, 1.3% hold cells.
-runs/signoff.csv holds its figures; the table below keeps those of run mended_signoff.
+The ECO is a stage of `make signoff` (flow/eco.mk and the scripts it calls) and runs on every build; the tree holds
+no ECO script or metal patch of a single run outside it.
 
 **RTL freeze** was declared at commit 2d38d63 (runs/rtl_freeze.rst): 57,336 cells and 49,049.7 um2 after synthesis
 as ORFS's Yosys report counts them, and the outline from 53% utilization at an aspect ratio of 1.5: core
@@ -45,34 +37,34 @@ again from synthesis.
 
 ## Targets and results
 
-The figures are those of run mended_signoff (runs/mended_signoff.rst), commit 2148e0d (RTL of commit 6ad7700, bench
-of commit 7d07e7b, flow scripts of commit 44fbf8a), except where a row names another run; each row names the tool
-that counted the figure. Own checks ran in its `make signoff`, the rest is its whole `signoff run signoff/rsb.toml`.
+The figures are those of release 1.1 (runs/release_1_1.rst), commit 0a37da5, except where a row names another run
+or command; each row names the tool that counted the figure. Own checks ran in its `make signoff`, the rest is its
+whole `signoff run signoff/rsb.toml`.
 
 | target | limit | result | counted by |
 |---|---|---|---|
-| cells | 48,000 planned (locked bar 96,000) | 57,846 after synthesis (sign-off count); 61,825 standard cells routed, taps and fill left out | sign-off size; scripts/cell_shares.tcl |
+| cells | 48,000 planned (locked bar 96,000) | 57,846 after synthesis (sign-off count); 60,450 standard cells routed, taps and fill left out | sign-off size; scripts/cell_shares.tcl |
 | TAPS | 6 to 10, nearest 48,000 cells | 6 (8 taps gave 66,875 cells, run synth_taps) | Yosys |
 | align after the last ingest beat | 64 cycles | 47 at worst measured (zone walk: a zone change in each of 40 back-to-back sectors into one pair while the other is held; seeds 36, 70 and 80 of 1 to 80); 46 over the sign-off bench runs (test=zone) and in test=long (500 sectors back to back); 32 in the workload | make bench-zone-walk; sign-off bench; make bench-long |
 | detector iteration | 9,216 cycles | 9,216 | sign-off bench |
 | first sample after redetect | 7 cycles | 2 | sign-off bench |
 | bench runs, gate-level runs | all pass | 16 of 16 bench items, 24 of 24 gatesim items (BIST with planted stuck cells among them) | sign-off bench, gatesim |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.87% of lines, 99.82% of branches; 29 of 30 and 20 of 20 | sign-off coverage, mutants |
-| utilization | 53% | 53.9% routed | scripts/cell_shares.tcl |
+| utilization | 53% | 53.7% routed | scripts/cell_shares.tcl |
 | outline, aspect 1.5 | from 53% | core 377.082 x 251.370 um, die 381.402 x 255.690 um, 97,520.7 um2 | rtl_freeze |
-| SLVT share | 28% of cells | 9.2% (5,693 cells) | scripts/cell_shares.tcl |
-| hold cells | 10% of cell area | 2.5% (2,609 cells, 221.0 um2), every stage's hold cells counted | scripts/cell_shares.tcl |
-| insertion delay, skew (SS) | 350 ps, 80 ps | 331.9 ps, 56.0 ps | scripts/clock_report.tcl |
-| insertion delay, skew (FF) | 350 ps, 80 ps | 228.7 ps, 31.1 ps | scripts/clock_report.tcl |
+| SLVT share | 28% of cells | 9.4% (5,693 cells) | scripts/cell_shares.tcl |
+| hold cells | 10% of cell area | 1.3% (1,226 cells, 115.7 um2), every stage's hold cells counted | scripts/cell_shares.tcl |
+| insertion delay, skew (SS) | 350 ps, 80 ps | 334.2 ps, 58.2 ps | scripts/clock_report.tcl |
+| insertion delay, skew (FF) | 350 ps, 80 ps | 231.6 ps, 33.8 ps | scripts/clock_report.tcl |
 | scan groups, chains | a third each within 5%, 24 chains | +0.24%, -0.15%, -0.09%; 24 chains of 387 to 390 flops; 0 links cross groups | scripts/scan_groups.tcl, scripts/shift_links.tcl |
-| shift hold on chain links | met | worst link +33.8 ps at SS, +8.3 ps at FF | scripts/shift_links.tcl |
-| shift simulation, final netlist | every chain | 24 chains, 9,311 flops, 0 mismatches; broken protocol fails as it must (2,533 mismatches) | tests/scan/run.sh |
-| setup and hold, every mode and corner | 0 ps | all 72 items pass after two ECO rounds; worst setup +17.9 ps (func and bist SS), worst hold +0.5 ps (capture FF); TNS 0 | sign-off slack |
-| routing, DRC, LVS | clean | 0 router violations, 645,792 um of signal wire; 0 opens, 0 shorts; drc and lvs pass | sign-off routing, drc, lvs |
-| static IR drop, workload | 2.4% per rail | VDD 1.98% (12.5 mV), VSS 1.85% (11.7 mV); 91.71 mW | sign-off ir, power |
-| static IR drop, shift | 3% at 1.25 times | VDD 0.76%, VSS 0.74% (21.34 mW) | scripts/ir_shift.tcl |
+| shift hold on chain links | met | worst link +33.1 ps at SS, +7.6 ps at FF | scripts/shift_links.tcl |
+| shift simulation, final netlist | every chain | 24 chains, 9,311 flops, 0 mismatches; broken protocol fails as it must (2,633 mismatches) | tests/scan/run.sh |
+| setup and hold, every mode and corner | 0 ps | all 72 items pass after two ECO rounds; worst setup +11.5 ps (func and bist SS), worst hold +4.0 ps (shift and capture FF); TNS 0 | sign-off slack |
+| routing, DRC, LVS | clean | 0 router violations, 645,542 um of signal wire; 0 opens, 0 shorts; drc and lvs pass | sign-off routing, drc, lvs |
+| static IR drop, workload | 2.4% per rail | VDD 2.01% (12.7 mV), VSS 1.85% (11.7 mV); 91.72 mW | sign-off ir, power |
+| static IR drop, shift | 3% at 1.25 times | VDD 0.77%, VSS 0.74% (21.35 mW) | scripts/ir_shift.tcl |
 | slew, capacitance | 320 ps | 25 of 25 electrical items pass in every mode and corner | sign-off electrical |
-| clock slew, port skew | 60 ps, 50 ps | 42.7 ps (TT); 19.5 ps (SS), 13.6 ps (TT), 10.3 ps (FF) | sign-off clocks |
+| clock slew, port skew | 60 ps, 50 ps | 45.3 ps (TT); 20.0 ps (SS), 14.1 ps (TT), 10.7 ps (FF) | sign-off clocks |
 | hand-off views | all modes and corners | check_views: PASS, 4 modes at 3 corners | scripts/check_views.py |
 
 IR maps (CSV and PNG, generated by scripts/ir_map.py) of both workloads are in runs/ir_maps.
@@ -88,19 +80,15 @@ Closed:
 - Every stage as a restartable make target that saves its database, from synthesis through scan, the clock tree
   and its balance, hold repair per mode, routing and its marker repair, ECO rounds on sign-off's parasitics, final,
   GDS and the hand-off views (GDS, LEF, netlists, SPEF, SDC and Liberty per mode and corner, chain description, bump
-  map) with their checker. `make signoff` from a clean checkout read SIGNOFF PASS with every own check passing on
-  the RTL before the mends (run clean_fourth).
-- The layout of the mended RTL (run mended_signoff): SIGNOFF PASS with every own check passing, so insertion and
-  skew at SS and FF, electrical slew and capacitance, clock slew, port skew, hold-cell share, SLVT share, scan
-  groups, shift links, shift simulation, shift IR, four-state, every setup and hold item of sign-off and IR drop in
-  both workloads. signoff/pending is empty.
+  map) with their checker.
+- Release 1.1: `make signoff` of commit 0a37da5 from a clean checkout reads SIGNOFF PASS with every own check
+  passing, so insertion and skew at SS and FF, electrical slew and capacitance, clock slew, port skew, hold-cell
+  share, SLVT share, scan groups, shift links, shift simulation, shift IR, four-state, every setup and hold item of
+  sign-off and IR drop in both workloads. signoff/pending is empty.
 
 Open:
-- No release 1.1 is marked: runs mended_signoff and se_delay both took up a development build folder (se_delay
-  a copy of mended_signoff's, from the mode sessions on), and neither ran from a clean checkout. A clean-checkout
-  `make signoff` of main is the next run.
-- The design's own clock targets of 320 ps insertion and 60 ps skew: run mended_signoff reads 331.9 ps and 56.0 ps
-  at SS, run se_delay 334.2 ps and 58.2 ps.
+- The design's own clock target of 320 ps insertion is missed: release 1.1 reads 334.2 ps at SS (limit 350 ps);
+  its skew, 58.2 ps, meets the own target of 60 ps.
 - The ends of the logic band stay sparsely filled: placement regions for ingest and the detector port stop the
   global placer (GPL-0301), so only the bank-port registers are held, by a FIRM seed.
 - The ECO stops on any failed routing, lvs or parasitics item and fails on any routing marker. Its routing step
@@ -114,7 +102,7 @@ Open:
 - The bist mode session of our own flow leaves the registers behind held clock gates untimed (OpenSTA passes no
   edge through them); func times the same paths, and the sign-off command times them.
 - Realign's read and write select that catches up a lag is a rule found by simulation: no lock at the ingest rate
-  was seen in any bench run or in test=long, but none is proven.
+  was seen in any bench run, in test=long or in the zone walk, but none is proven.
 - Estimates: SRAM timing and power rest on typical-only views; the workload IR map carries the highest
   per-instance macro rate on every macro of a type.
 
@@ -128,10 +116,9 @@ the placed database, the floorplan check, the hold-share check, the views checke
 test-eco), each with its failing-input test.
 
 `make -k signoff SIGNOFF_FLAGS=--record` rebuilds everything from a clean checkout to GDS and the views, runs the
-whole sign-off command, the own checks and the pictures, and draws the IR maps. It takes between about 2.5 and 5.5
-hours at NUM_CORES=8: run clean_fourth took about 4 h 47 min (55 min to the routed database, one ECO round, 90 min
-of sign-off and 20 min of own checks), run mended_signoff about 82 min of sign-off after two ECO rounds, and release
-1.0 rebuilt on another machine of this kind took 19,223 s.
+whole sign-off command, the own checks and the pictures, and draws the IR maps. At NUM_CORES=8 release 1.1 took
+56 min to the routed database, 2 h 51 min of ECO rounds and checks, and 1 h 42 min of sign-off, about 6 h with the
+own checks; run clean_fourth took about 4 h 47 min with one ECO round.
 Start it early in a session. It runs outside CI; its failures are the next work.
 
 The project needs these installed tools: `signoff`, the sign-off command (only SIGNOFF PASS is signed off);
