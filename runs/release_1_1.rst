@@ -36,7 +36,8 @@ ECO round 2                 15:28; 12 slew cells, 1 func and 8 capture hold cell
 ECO checks 3 and 4          16:09; 0 items miss; round 3 had nothing to fix
 final, GDS, views           16:10 to 16:26
 sign-off run                16:27 to 18:09 (6,135 s); SIGNOFF PASS, then the workload IR maps
-own checks                  16:29 to 16:42 in the invocation beside it, every one passing; repeated by the run's own make after 18:09
+own checks                  16:29 to 16:42 in the invocation beside it, every one passing; repeated by the run's own make,
+                            which ended at 18:21 UTC with exit status 0
 ==========================  ==========================================================================================
 
 ::
