@@ -157,8 +157,8 @@ bench-signoff:
 bench-long:
 	BUILD=$(BUILD) tests/long/run.sh
 
-# Zone walk: a zone change in each of 40 back-to-back sectors into one pair while the other is held, for the worst
-# land latency (not one of the sign-off bench's tests)
+# Zone walk and zone alone: the land latency of back-to-back sectors with a zone change in each, at one beat a cycle
+# and at mixed ingest patterns, and of a sector alone at each of 16 offsets (not the sign-off bench's tests)
 bench-zone-walk:
 	BUILD=$(BUILD) tests/zone_walk/run.sh
 

@@ -468,28 +468,49 @@ release 1.0 run. Its own segment budget summed to 355 ps for a gated sink.
 Pipeline latencies
 ==================
 
-==================================================  =======  ====================================================
-path                                                cycles   basis
-==================================================  =======  ====================================================
-bank read (READ_LATENCY)                            4        requester, bank port, macro, bank port, crossbar
-write to a later read of the same word              1        write in the macro at the end of the next cycle
-command response                                    3        port register, decision, response register
-first sample after redetect (limit 7)               3        head held in the detector port's output buffer
-realign datapath                                    about 8  select, multiply, two adder stages, round, parity
-last ingest beat to land_valid (limit 64)           15-47    below
-==================================================  =======  ====================================================
+==================================================  ==========  ====================================================
+path                                                cycles      basis
+==================================================  ==========  ====================================================
+bank read (READ_LATENCY)                            4           requester, bank port, macro, bank port, crossbar
+write to a later read of the same word              1           write in the macro at the end of the next cycle
+command response                                    3           port register, decision, response register
+first sample after redetect (limit 7)               3           head held in the detector port's output buffer
+realign datapath                                    about 8     select, multiply, two adder stages, round, parity
+last ingest beat to land_valid                      at most 64  the interface's limit, checked on every sector;
+                                                                measured figures below
+==================================================  ==========  ====================================================
 
-Realign writes a sector's last word only after the edge that takes its last beat. With the record already written,
-as at d of 4 or more, the land follows that edge by the last word's read (4), the datapath (8), the write (2) and
-the land pulse (1), 15 cycles. At d = -64 the last 64 positions get no sample and are finished after the last beat,
-about 15 words more. A commit while ingest fills the same pair leaves realign behind by the coefficient load at the
-start of the new generation, and realign makes that up at 11/12 of a word a cycle within the sector. The testbench
-reports each run's worst case as align_cycles. The worst case measured is 47 cycles, in the zone walk (make
-bench-zone-walk): after a core reset one sector into pair 0, held once it lands, then 40 sectors back to back into
-pair 1 at one beat a cycle, each but the last with a zone change at a random beat (an offset from -64 to +63, in one
-of three with a new near-pass-through coefficient set, then a commit). Seeds 36, 70 and 80 of seeds 1 to 80 give 47,
-each in a sector at d = -64. Over the sign-off bench runs the worst is 46 cycles (test=zone), test=long gives 46,
-and the workload 32 (run realign_mend).
+The land latency is counted as the interface counts it: from the edge that takes a sector's last beat to the edge
+at which land_valid is sampled high. Its only bound is the interface's limit of 64 cycles, which the testbench model
+checks on every sector of every run; no tighter bound is derived. Realign writes a sector's last word only after the
+edge that takes its last beat, so the latency is at least the last word's read, the datapath, the write and the
+land pulse. What realign still has to do at that edge comes on top, and it depends on the offset d, the ingest rate
+and any commit during the sector. At d below 0 the last -d positions of the record get no sample from the sector and
+are finished after its last beat. A commit while ingest fills the same pair leaves realign behind by the coefficient
+load at the start of the new generation, and realign makes that up at 11/12 of a word a cycle within the sector.
+
+The figures below are measured, not derived, on the RTL of commit 6ad7700 (run zone_latency,
+runs/zone_latency.rst; make bench-zone-walk repeats them). A sector alone (test=zone_alone), at one beat a cycle,
+with its zone committed 200 cycles before its first beat, no commit during it and the sector before it landed:
+
+======  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+d       -64  -63  -48  -32  -16  -1   0    1    3    4    8    20   36   40   48   63
+cycles  42   42   39   36   34   30   30   26   26   25   24   21   17   16   16   16
+======  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+From d = 4 to 40 the latency falls by one cycle for every 4 of d, and it is 16 from 40 on; from d = 0 down to -64
+it rises from 30 to 42.
+
+With a zone change in every sector (test=zone_walk: after a core reset one sector into pair 0, held once it lands,
+then 40 sectors back to back into pair 1, each but the last with an offset from -64 to +63 staged at a random beat,
+in one of three with a new near-pass-through coefficient set, and committed), the worst measured is 48 cycles: a
+sector at d = -64 or -63, ingested at nine beats in ten or three beats in four, with a zone change staged and
+committed during it and the other pair held (mixed ingest, seeds 9, 177 and 219 of 1 to 280). Mixed ingest gives
+each sector a pattern drawn from one beat a cycle and 19 in 20, 9 in 10, 5 in 6, 4 in 5, 3 in 4 and 2 in 3, and
+stages d = -64 in one sector of four. At one beat a cycle the worst measured is 47, in sectors at d = -64 (seeds
+36, 70 and 80 of 1 to 80). Over the sign-off bench runs the worst is 46 (test=zone), test=long gives 46 and the
+workload 32. The fewest measured is 15 cycles, with ingest below one beat a cycle, and 16 at one beat a cycle. A
+case not yet run may give more; the bound stays the limit of 64.
 
 Budgets
 =======
@@ -502,7 +523,8 @@ core period                 1.0 ns at SS 0.63 V 100 C, 5% OCV, 30 ps    at place
                                                                         group muxes, +30 ps elsewhere
 SRAM read                   218 ps clock to output, typical view        registered at the south end of its channel
 detector first sample       7 cycles                                    3
-realignment                 64 cycles after the last ingest beat        10 to 30
+realignment                 64 cycles after the last ingest beat        the limit; 15 to 48 measured, section Pipeline
+                                                                        latencies
 insertion delay, skew       350 ps, 80 ps                               300 ps, 50 ps
 SLVT cells                  28% of cells                                below 20%, in the filter's critical stages
 hold buffers                10% of cell area                            below 5%, most at the SRAM inputs

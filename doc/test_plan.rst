@@ -149,17 +149,28 @@ join a pair that still has two sectors to land, and STATUS read over the ring mu
 records, and the last sector, are read against the formula. It passes in about five minutes (56 s to build without
 C++ optimization, 255 s to run 4.6 million core cycles), with align_cycles at most 46 and 168 commits.
 
-The zone walk is not one of the twelve either. ``make bench-zone-walk``, part of ``make ci``, puts test=zone_walk
-(tests/zone_walk/zone_walk.svh) into a copy of the testbench, builds it with Verilator and runs six seeds side by
-side (tests/zone_walk/run.sh), and fails unless each ends with BENCH PASS. After a core reset one sector goes into
-pair 0, which is held once it lands. Then 40 sectors go back to back into pair 1 at one beat a cycle, and in each
-but the last, at a random beat, the next sector's offset is staged at random from -64 to +63 (the ends included),
-with a new near-pass-through coefficient set in one of three, and committed. Every sector must land within 64
-cycles of its last beat, and the last sector is then held and read against the formula. It gives the worst land latency measured:
-over seeds 1 to 80, 47 cycles, at seeds 36, 70 and 80, each in a sector at d = -64 (seeds 1, 2 and 3 give 45, 45
-and 43). The default seeds are 1, 2, 3, 36, 70 and 80. On the RTL of commit 2d38d63, before the realign mends, it
-fails at seeds 1 and 36: from the third sector of the walk on, sectors have not landed 64 cycles after their last
-beat.
+The zone walk and the zone alone run are not among the twelve either. ``make bench-zone-walk``, part of ``make ci``,
+puts test=zone_walk and test=zone_alone (tests/zone_walk/zone_walk.svh) into a copy of the testbench, with an ingest
+driver that can drive a sector at a pattern of beats, builds it with Verilator and runs eleven runs side by side
+(tests/zone_walk/run.sh). It fails unless each ends with BENCH PASS and the zone alone run prints a land latency.
+
+- test=zone_walk: after a core reset one sector goes into pair 0, which is held once it lands. Then 40 sectors go
+  back to back into pair 1, and in each but the last, at a random beat, the next sector's offset is staged at random
+  from -64 to +63 (the ends included), with a new near-pass-through coefficient set in one of three, and committed.
+  Every sector must land within 64 cycles of its last beat, and the last sector is then held and read against the
+  formula. A plain seed ingests at one beat a cycle. A mixed seed (+walk_ingest=mixed) gives each sector an ingest
+  pattern drawn from one beat a cycle and 19 in 20, 9 in 10, 5 in 6, 4 in 5, 3 in 4 and 2 in 3 beats, and stages
+  d = -64 in one sector of four.
+- test=zone_alone: after a core reset, one sector for each of 16 offsets from -64 to +63, at one beat a cycle, its
+  zone committed 200 cycles before its first beat with ingest idle, and no commit during it. The script prints each
+  offset's land latency.
+
+The default runs are seeds 1, 2, 3, 36, 70 and 80, mixed seeds 1, 9, 177 and 219, and the zone alone run. Run
+zone_latency (runs/zone_latency.rst) ran seeds 1 to 80 and mixed seeds 1 to 280: the worst land latency measured is
+47 cycles at one beat a cycle (seeds 36, 70 and 80, each in a sector at d = -64) and 48 with mixed ingest (seeds 9,
+177 and 219, in sectors at d = -64 or -63 at nine beats in ten or three in four). The zone alone figures are in the
+RSB specification, section Pipeline latencies. On the RTL of commit 2d38d63, before the realign mends, the zone walk
+fails at seeds 1 and 36 and at mixed seed 9: sectors have not landed 64 cycles after their last beat.
 
 Coverage
 ========

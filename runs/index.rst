@@ -53,3 +53,6 @@ se_delay (runs/mended_signoff.rst, Run se_delay) is the build of commit 1839ef2 
 SIGNOFF PASS with every own check passing.
 release_1_1 (runs/release_1_1.rst) is release 1.1: `make signoff` of commit 0a37da5 from a clean checkout, SIGNOFF
 PASS with every own check passing; its final DEF and netlist are byte for byte those of se_delay.
+zone_latency (runs/zone_latency.rst) has no row: it is a simulation of the RTL of commit 6ad7700 alone, which
+measures the land latency over 361 runs of the zone walk and the zone alone test (worst 48 cycles, against the
+limit of 64).

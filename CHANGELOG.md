@@ -10,10 +10,12 @@
   10 fF output load), Resets and the ring (with the power-up order of the two resets and its reason), Memory BIST
   and Scan test (the chain and group description, flop and chain counts, and the shift simulation and BIST results
   on the final netlist) are back, with the figures of release 1.1.
-- Zone walk (make bench-zone-walk, in `make ci`): a zone change at a random beat of each of 40 back-to-back sectors
-  into one pair while the other is held. Over seeds 1 to 80 the worst land latency is 47 cycles (seeds 36, 70 and
-  80), one above the worst of the sign-off bench runs; the RSB specification's land latency range is now 15-47.
-  On the RTL before the realign mends the zone walk fails.
+- Zone walk and zone alone (make bench-zone-walk, in `make ci`): a zone change at a random beat of each of 40
+  back-to-back sectors into one pair while the other is held, at one beat a cycle or at mixed ingest patterns, and a
+  sector alone at each of 16 offsets. Run zone_latency measures a worst land latency of 48 cycles (mixed ingest, at
+  d = -64 or -63) and 47 at one beat a cycle; a sector alone lands 16 to 42 cycles after its last beat. The RSB
+  specification and the README give the limit of 64 as the only bound and these figures as measured, with their
+  cases. On the RTL before the realign mends the zone walk fails.
 
 ## 1.1 (commit 0a37da5)
 

@@ -45,7 +45,7 @@ whole `signoff run signoff/rsb.toml`.
 |---|---|---|---|
 | cells | 48,000 planned (locked bar 96,000) | 57,846 after synthesis (sign-off count); 60,450 standard cells routed, taps and fill left out | sign-off size; scripts/cell_shares.tcl |
 | TAPS | 6 to 10, nearest 48,000 cells | 6 (8 taps gave 66,875 cells, run synth_taps) | Yosys |
-| align after the last ingest beat | 64 cycles | 47 at worst measured (zone walk: a zone change in each of 40 back-to-back sectors into one pair while the other is held; seeds 36, 70 and 80 of 1 to 80); 46 over the sign-off bench runs (test=zone) and in test=long (500 sectors back to back); 32 in the workload | make bench-zone-walk; sign-off bench; make bench-long |
+| align after the last ingest beat | 64 cycles | at most 64, the limit, checked on every sector of every run; measured, not derived (run zone_latency): 48 at worst, in a sector at d = -64 or -63 ingested at nine beats in ten or three in four, with a zone change during it and the other pair held (mixed seeds 9, 177 and 219 of 1 to 280); 47 at one beat a cycle (seeds 36, 70 and 80 of 1 to 80); a sector alone at one beat a cycle 16 to 42 (42 at d = -64, 30 at 0, 16 from 40 on); 46 over the sign-off bench runs (test=zone) and in test=long; 32 in the workload | make bench-zone-walk; sign-off bench; make bench-long |
 | detector iteration | 9,216 cycles | 9,216 | sign-off bench |
 | first sample after redetect | 7 cycles | 2 | sign-off bench |
 | bench runs, gate-level runs | all pass | 16 of 16 bench items, 24 of 24 gatesim items (BIST with planted stuck cells among them) | sign-off bench, gatesim |
@@ -110,8 +110,9 @@ Open:
 
 The test command is `make ci`, which `.ci/run` calls after installing what is missing. It runs the model tests, the
 unit benches, the four-state check, `signoff run signoff/rsb.toml --only lock,design,bench,mutants,coverage`, the
-long sector stream (make bench-long, 500 sectors back to back), the zone walk (make bench-zone-walk, 40 sectors with
-a zone change in each), the flow through global placement with its checks and mode reports, `signoff run --early` on
+long sector stream (make bench-long, 500 sectors back to back), the zone walk and zone alone runs (make
+bench-zone-walk: 40 sectors with a zone change in each, at one beat a cycle and at mixed ingest patterns, and a
+sector alone at each of 16 offsets), the flow through global placement with its checks and mode reports, `signoff run --early` on
 the placed database, the floorplan check, the hold-share check, the views checker and the ECO stage's tests (make
 test-eco), each with its failing-input test.
 
