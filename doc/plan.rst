@@ -489,9 +489,10 @@ and any commit during the sector. At d below 0 the last -d positions of the reco
 are finished after its last beat. A commit while ingest fills the same pair leaves realign behind by the coefficient
 load at the start of the new generation, and realign makes that up at 11/12 of a word a cycle within the sector.
 
-The figures below are measured, not derived, on the RTL of commit 6ad7700 (run zone_latency,
-runs/zone_latency.rst; make bench-zone-walk repeats them). A sector alone (test=zone_alone), at one beat a cycle,
-with its zone committed 200 cycles before its first beat, no commit during it and the sector before it landed:
+The figures below are measured, not derived, on the RTL of commit 6ad7700, in run zone_latency
+(runs/zone_latency.rst) unless another run is named; make bench-zone-walk repeats the sector-alone table and the
+seeds that give 47 and 48. A sector alone (test=zone_alone), at one beat a cycle, with its zone committed 200 cycles
+before its first beat, no commit during it and the sector before it landed:
 
 ======  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
 d       -64  -63  -48  -32  -16  -1   0    1    3    4    8    20   36   40   48   63
@@ -507,10 +508,10 @@ in one of three with a new near-pass-through coefficient set, and committed), th
 sector at d = -64 or -63, ingested at nine beats in ten or three beats in four, with a zone change staged and
 committed during it and the other pair held (mixed ingest, seeds 9, 177 and 219 of 1 to 280). Mixed ingest gives
 each sector a pattern drawn from one beat a cycle and 19 in 20, 9 in 10, 5 in 6, 4 in 5, 3 in 4 and 2 in 3, and
-stages d = -64 in one sector of four. At one beat a cycle the worst measured is 47, in sectors at d = -64 (seeds
-36, 70 and 80 of 1 to 80). Over the sign-off bench runs the worst is 46 (test=zone), test=long gives 46 and the
-workload 32. The fewest measured is 15 cycles, with ingest below one beat a cycle, and 16 at one beat a cycle. A
-case not yet run may give more; the bound stays the limit of 64.
+stages d = -64 in one sector of four. At one beat a cycle the worst measured is 47, in sectors at d = -64 (seeds 36,
+70 and 80 of 1 to 80). Over the sign-off bench runs of release 1.1 the worst is 46 (test=zone), test=long (make
+bench-long) gives 46 and the workload 32. The fewest measured is 15 cycles, with ingest below one beat a cycle, and
+16 at one beat a cycle. A case not yet run may give more; the bound stays the limit of 64.
 
 Budgets
 =======
